@@ -1,0 +1,162 @@
+// Register ring node
+
+module eis_ring_node
+  import eis_pkg::*;
+(
+  input  logic                  ring_clk,
+  input  logic                  ring_rst_n,
+  input  logic                  ring_in_valid,
+  input  logic [RING_BITS-1:0]  ring_in_data,
+  output logic                  ring_out_valid,
+  output logic [RING_BITS-1:0]  ring_out_data,
+  input  logic                  main_rst_n,
+  output logic                  request,
+  output logic [48:0]           request_data,
+  input  logic                  acknowledge,
+  input  logic                  response_error,
+  input  logic [31:0]           response_data
+);
+
+  localparam logic [7:0] RING_NODE_ID = 8'h10;
+  localparam logic [1:0] KIND_OK = 2'd2;
+  localparam logic [1:0] KIND_ERROR = 2'd3;
+  localparam logic [31:0] STATUS_BUSY = 32'd1;
+  localparam logic [31:0] STATUS_RESET = 32'd2;
+
+  logic        acknowledge_seen;
+  logic        main_running;
+  logic        claim;
+  logic        request_full;
+  logic        request_empty;
+  logic        accept;
+  logic        answer_in_place;
+  logic [31:0] in_place_status;
+  logic        response_empty;
+  logic        response_full;
+  logic        send_response;
+  logic [54:0] request_head;
+  logic [54:0] request_held;
+  logic [54:0] response_head;
+  logic        idle;
+  logic        start;
+  logic        flush;
+  logic        abandon;
+  logic        finish;
+  logic        request_pop;
+  logic        response_push;
+  logic [54:0] response_entry;
+
+  // Synchronize the main domain's acknowledge and reset
+  // Both start high so that after a ring reset no stale acknowledge is taken and no request is refused.
+  eis_sync2 #(
+    .RESET_VALUE(1'b1)
+  ) u_acknowledge_sync (
+    .clk  (ring_clk),
+    .rst_n(ring_rst_n),
+    .d    (acknowledge),
+    .q    (acknowledge_seen)
+  );
+
+  eis_sync2 #(
+    .RESET_VALUE(1'b1)
+  ) u_main_reset_sync (
+    .clk  (ring_clk),
+    .rst_n(ring_rst_n),
+    .d    (main_rst_n),
+    .q    (main_running)
+  );
+
+  // Claim requests for this node
+  assign claim = ring_in_valid && (ring_in_data[63:56] == RING_NODE_ID) && !ring_in_data[55];
+  assign accept = claim && main_running && !request_full;
+  assign answer_in_place = claim && !accept;
+  assign in_place_status = main_running ? STATUS_BUSY : STATUS_RESET;
+  assign send_response = !ring_in_valid && !response_empty;
+
+  // Queue requests
+  eis_ring_queue #(
+    .WIDTH(55),
+    .DEPTH(RING_QUEUE_DEPTH)
+  ) u_request_queue (
+    .clk      (ring_clk),
+    .rst_n    (ring_rst_n),
+    .push     (accept),
+    .push_data(ring_in_data[54:0]),
+    .pop      (request_pop),
+    .head     (request_head),
+    .empty    (request_empty),
+    .full     (request_full)
+  );
+
+  // Drive the ring
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_out_valid <= 1'b0;
+      ring_out_data <= '0;
+    end else begin
+      ring_out_valid <= (ring_in_valid && !accept) || send_response;
+      if (answer_in_place) begin
+        ring_out_data <= {ring_in_data[63:56], KIND_ERROR, ring_in_data[53:32], in_place_status};
+      end else if (ring_in_valid) begin
+        ring_out_data <= ring_in_data;
+      end else if (send_response) begin
+        ring_out_data <= {RING_NODE_ID, response_head[54] ? KIND_ERROR : KIND_OK, response_head[53:0]};
+      end
+    end
+  end
+
+  // Step the handshake
+  assign idle = !request && !acknowledge_seen;
+  assign start = idle && !request_empty && main_running;
+  assign flush = idle && !request_empty && !main_running && !response_full;
+  assign abandon = request && !main_running && !response_full;
+  assign finish = request && main_running && acknowledge_seen && !response_full;
+  assign request_pop = start || flush;
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      request <= 1'b0;
+    end else if (start) begin
+      request <= 1'b1;
+    end else if (abandon || finish) begin
+      request <= 1'b0;
+    end
+  end
+
+  // Hold the request data while the handshake runs
+  always_ff @(posedge ring_clk) begin
+    if (start) begin
+      request_held <= request_head;
+    end
+  end
+
+  assign request_data = {request_held[54], request_held[47:0]};
+
+  // Queue responses
+  always_comb begin
+    if (flush) begin
+      response_entry = {1'b1, request_head[53:32], STATUS_RESET};
+    end else if (abandon) begin
+      response_entry = {1'b1, request_held[53:32], STATUS_RESET};
+    end else begin
+      response_entry = {response_error, request_held[53:32], response_data};
+    end
+  end
+
+  assign response_push = flush || abandon || finish;
+
+  eis_ring_queue #(
+    .WIDTH(55),
+    .DEPTH(4)
+  ) u_response_queue (
+    .clk      (ring_clk),
+    .rst_n    (ring_rst_n),
+    .push     (response_push),
+    .push_data(response_entry),
+    .pop      (send_response),
+    .head     (response_head),
+    .empty    (response_empty),
+    .full     (response_full)
+  );
+
+endmodule
