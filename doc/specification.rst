@@ -5,22 +5,43 @@ Grassquit-EIS warps each camera frame by a gyro-derived mesh, so that the
 output is stabilized and free of rolling-shutter skew. It reads the source
 frame (P010, 10-bit 4:2:0) over a 256-bit AXI4 read port and sends the warped
 frame to the write DMA as four 16-bit sample streams, one per lane. It runs at
-1.0 GHz and carries 8K60: 7680 x 4320 x 1.5 x 60 = 2.986 Gsample/s, so the four
-lanes together deliver 2.986 samples per cycle (74.7% of lane cycles).
+1.0 GHz and carries 8K60, which is 7680 x 4320 x 1.5 x 60 = 2.986 Gsample/s.
+The four lanes together therefore deliver 2.986 samples per cycle, and each
+lane is busy 74.7% of its cycles.
 
 The design has two levels. The top, ``grassquit_eis``, holds the register ring
 node, the register file, the mesh evaluator, the mesh interpolator, the fill
 engine and the fill bus. The lane, ``eis_lane``, is a hardened partition that
-is laid out once and placed four times (``u_lane0`` to ``u_lane3``).
+is laid out once and placed four times (``u_lane0`` to ``u_lane3``). Every
+port, register and packet format that you can observe from outside is given
+in the Grassquit-EIS interface description, together with the outcome of each
+request that can meet another on one address or resource.
 
-.. note::
+Frame walk
+----------
 
-   This file holds the arithmetic and the unit contracts that the RTL, the
-   reference model and the testbench are written from. Port and register
-   tables are in the interface description (Grassquit-EIS interface).
+Firmware integrates the gyro and writes one homography keyframe for every 32
+sensor rows, so the mesh follows the rolling shutter. The warper consumes the
+keyframes in the order they are written. For each vertex row it evaluates the
+mesh, and the interpolator then walks the frame one band at a time. A band is
+the 32 luma rows between two vertex rows, followed by the 16 chroma rows that
+belong to them.
+
+Each lane owns one quarter of the frame width. Within a band a lane walks its
+stripes of 64 samples from left to right, first its luma segments and then its
+chroma segments. A segment is one stripe of one band in one plane (64 x 32
+luma samples, or 32 UV pairs x 16 rows of chroma), and it is walked in raster
+order. Neighbouring segments of one lane share a column of source tiles, so
+the lane's cache keeps it from one segment to the next.
+
+Each keyframe carries a frame parity bit. The bit follows the keyframe into
+its vertex row and from there into every coordinate, hint, tile request and
+cache tag, and it selects one of two copies of the frame registers. One lane
+can therefore finish frame N while another starts frame N+1, and a tile of
+one frame never hits for the other.
 
 Frame geometry
---------------
+~~~~~~~~~~~~~~
 
 The frame registers set the geometry in stripes per lane ``S`` (1 to 30) and
 bands ``B`` (1 to 135). 8K is S = 30, B = 135.
@@ -42,48 +63,80 @@ row is 8 U and 8 V samples, 32 bytes, like a luma tile row. Row ``r`` of tile
     base + (16 ty + r) * stride + 32 tx
 
 where base is the plane's base address and stride is in bytes. Sample ``i``
-(0 to 15) of a 256-bit tile row is bits [16i+15:16i]; a P010 sample holds its
+(0 to 15) of a 256-bit tile row is bits [16i+15:16i]. A P010 sample holds its
 10-bit value in bits [15:6]. The design reads bits [15:6] and ignores [5:0].
 
 Vertex rows and bands
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 Vertex row ``j`` (0 to B) sits at luma row 32j and has ``Nv = 8 S + 1``
-vertices (241 at 8K), one each 32 luma columns: vertex ``i`` sits at
-luma column 32i. Band ``j`` (0 to B-1) covers luma rows 32j to 32j+31 and
-chroma rows 16j to 16j+15, and uses vertex rows j and j+1. Keyframe ``j`` of a
-frame gives vertex row ``j``, so a frame has B+1 keyframes.
+vertices (241 at 8K), one every 32 luma columns, so vertex ``i`` sits at luma
+column 32i. Band ``j`` (0 to B-1) covers luma rows 32j to 32j+31 and chroma
+rows 16j to 16j+15, and it uses vertex rows j and j+1. Keyframe ``j`` of a
+frame gives vertex row ``j``, so a frame has B+1 keyframes (136 at 8K).
 
 Lane ``L`` owns global stripes ``g = S L + s`` for s = 0 to S-1. Stripe ``g``
-covers luma columns 64g to 64g+63 and chroma UV pairs 32g to 32g+31, and lies
-across mesh cells 2g and 2g+1.
+covers luma columns 64g to 64g+63 and chroma UV pairs 32g to 32g+31, and it
+lies across mesh cells 2g and 2g+1.
 
-Keyframe format
+Each lane emits, for band j, its S luma segments and then its S chroma
+segments, and ``sample_last`` marks the last sample of each segment. The exact
+sample order is given in the interface description. It is fixed, so the write
+DMA needs no address sideband.
+
+Units
+-----
+
+=================  =======  ===================================================
+unit               level    function
+=================  =======  ===================================================
+ring node          top      Claims ring packets addressed to the block and
+                            crosses each access to the main clock domain.
+register file      top      Frame registers (two copies), coefficient table,
+                            keyframe ring pointers and credit, status and
+                            counters.
+keyframe stores    top      Hold the ring of 128 keyframes written by firmware.
+mesh evaluator     top      Reads keyframe j and computes the vertices of row j
+                            with the projective divide, into one of four
+                            vertex-row stores.
+mesh interpolator  top      Steps through each lane's segment by forward
+                            differences and gives the lane one source
+                            coordinate per cycle.
+prefetcher         top      Hints each lane's next segment, one tile row at a
+                            time.
+fill engine        top      Takes tile requests, issues AXI reads, reorders the
+                            responses in the staging buffer and sends each tile
+                            to its lane.
+fill bus           top      256 bits of tile-row data, the lane's line number,
+                            row, last and one valid bit per lane.
+tag store          lane     32 fully associative lines with their tags, states
+                            and lock counts.
+tag check          lane     Looks up the tiles of each window, chooses victims
+                            and sends tile requests.
+miss queue         lane     Holds coordinates in order behind outstanding
+                            misses.
+bank read          lane     Reads the 4x4 window from the eight banks in one
+                            access, and writes fills.
+bicubic filter     lane     Separable 4-tap filter with a 32-phase table,
+                            rounding, clamp and P010 packing.
+output buffer      lane     Holds every sample in flight after the queue.
+=================  =======  ===================================================
+
+A miss stops only the queue head, and once the queue is full it also stops the
+tag check and the coordinate credits. No stage after the queue has a stall
+input, because the output buffer has room for every sample that the queue
+lets through. A stall therefore never has to reach every stage of the lane
+within one cycle.
+
+Mesh arithmetic
 ---------------
 
-A keyframe is eight 32-bit words, written in order 0 to 7. It holds a
-homography H that maps an output luma position (u, v) to a source luma
-position.
-
-====  =============  ==================================================
-word  field          format
-====  =============  ==================================================
-0     h00            signed 32 bits, 24 fraction bits
-1     h01            signed 32 bits, 24 fraction bits
-2     h02            signed 32 bits, 16 fraction bits (luma pixels)
-3     h10            signed 32 bits, 24 fraction bits
-4     h11            signed 32 bits, 24 fraction bits
-5     h12            signed 32 bits, 16 fraction bits (luma pixels)
-6     h20, flags     [31:8] h20 signed 24 bits, 36 fraction bits;
-                     [0] frame parity, [1] first keyframe of the frame,
-                     [2] last keyframe of the frame, [7:3] zero
-7     h21            [31:8] h21 signed 24 bits, 36 fraction bits; [7:0] zero
-====  =============  ==================================================
-
 Projective divide
------------------
+~~~~~~~~~~~~~~~~~
 
-For vertex ``i`` of row ``j``, with u = 32i and v = 32j (plain integers):
+The keyframe fields h00 to h21 and their formats are given in the interface
+description. For vertex ``i`` of row ``j``, with u = 32i and v = 32j (plain
+integers), the evaluator computes:
 
 ::
 
@@ -95,20 +148,22 @@ For vertex ``i`` of row ``j``, with u = 32i and v = 32j (plain integers):
     x  = sign(X) * min(qx, 2^31 - 1)
     (y likewise from Y)
 
-All arithmetic is exact (no intermediate rounding); ``floor`` is of the
-non-negative quotient, so the result truncates toward zero. The vertex is
+All arithmetic is exact, with no intermediate rounding. ``floor`` is taken of
+the non-negative quotient, so the result truncates toward zero. The vertex is
 stored as one 64-bit word {y[31:0], x[31:0]}, both signed with 16 fraction
-bits. The divider is iterative (one quotient bit per cycle is enough: a row of
-241 vertices then takes under 20,000 cycles against a band of about 120,000).
+bits. The divider is iterative. One quotient bit per cycle is enough, because
+a row of 241 vertices then takes under 20,000 cycles against a band of about
+120,000.
 
 Mesh interpolation
-------------------
+~~~~~~~~~~~~~~~~~~
 
-Let V00 = V[j][c], V10 = V[j][c+1], V01 = V[j+1][c], V11 = V[j+1][c+1] be the
-four vertices of mesh cell ``c`` in band ``j``. The x and y parts are
+Let V00 = V[j][c], V10 = V[j][c+1], V01 = V[j+1][c] and V11 = V[j+1][c+1] be
+the four vertices of mesh cell ``c`` in band ``j``. The x and y parts are
 interpolated alike.
 
-Luma sample at output (ox, oy) = (64g + col, 32j + row), col 0 to 63, row 0 to 31:
+For the luma sample at output (ox, oy) = (64g + col, 32j + row), with col 0 to
+63 and row 0 to 31:
 
 ::
 
@@ -116,8 +171,9 @@ Luma sample at output (ox, oy) = (64g + col, 32j + row), col 0 to 63, row 0 to 3
     P  = V00*(32-fx)*(32-fy) + V10*fx*(32-fy) + V01*(32-fx)*fy + V11*fx*fy
     s  = P >>> 10                            // arithmetic shift: floor
 
-Chroma sample at UV pair (cx, cy) = (32g + pair, 16j + row), pair 0 to 31,
-row 0 to 15. P010 siting puts it at luma position (2cx, 2cy + 0.5):
+For the chroma sample at UV pair (cx, cy) = (32g + pair, 16j + row), with pair
+0 to 31 and row 0 to 15, P010 siting puts the sample at luma position
+(2cx, 2cy + 0.5):
 
 ::
 
@@ -126,14 +182,14 @@ row 0 to 15. P010 siting puts it at luma position (2cx, 2cy + 0.5):
     Lx = Px >>> 11;  Ly = Py >>> 11          // source luma position, 16 fraction bits
     sx = Lx >>> 1;   sy = (Ly - 32768) >>> 1 // chroma-plane position
 
-Both products are exact integers, so the interpolator may step them by forward
-differences and must give exactly these values.
+Both products are exact integers. The interpolator may step them by forward
+differences, but it must give exactly these values.
 
 Window and clamp
-----------------
+~~~~~~~~~~~~~~~~
 
-For each axis, from the source position ``s`` (signed, 16 fraction bits) and
-the plane size ``N`` (Wp or Hp of the plane or component):
+For each axis, the window is found from the source position ``s`` (signed, 16
+fraction bits) and the plane size ``N`` (Wp or Hp of the plane or component):
 
 ::
 
@@ -144,18 +200,19 @@ the plane size ``N`` (Wp or Hp of the plane or component):
     d     = clamp(o - b, -3, 3)              // tap shift
     tap k (0..3) reads block position clamp(k + d, 0, 3)
 
-so tap ``k`` reads plane position clamp(o + k, 0, N-1). The window repeats the
-edge row or column, and no tile outside the plane is requested. The
-coordinate that the top sends to a lane is, for each axis, the 21-bit field
-{d[2:0], phase[4:0], b[12:0]}.
+Tap ``k`` thus reads plane position clamp(o + k, 0, N-1). A window at a frame
+edge repeats the edge row or column, and no tile outside the plane is ever
+requested. The coordinate that the top sends to a lane is, for each axis, the
+21-bit field {d[2:0], phase[4:0], b[12:0]}.
 
 Tile addressing in the lane
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A block (bx, by) covers rows by to by+3 and columns bx to bx+3 of its plane or
-component. For rows: tile row ty = row >> 4, tile-row offset r = row & 15,
-row bank r & 3. For columns, the global 64-bit word is gw = bx >> 2 and the
-block needs word gw and, when (bx & 3) != 0, word gw+1.
+component. For rows, the tile row is ty = row >> 4, the tile-row offset is
+r = row & 15 and the row bank is r & 3. For columns, the global 64-bit word is
+gw = bx >> 2, and the block needs word gw and also word gw+1 when
+(bx & 3) != 0.
 
 =======  ====================  ==========================
 plane    tile column of word   word index w in its tile row
@@ -164,23 +221,26 @@ luma     gw >> 2               gw & 3
 chroma   gw >> 1               (gw & 1) + 2 comp (U 0, V 1)
 =======  ====================  ==========================
 
-The word goes to column-parity bank w & 1 (which equals gw & 1). A bank
-address is {line[4:0], r[3:2], w[1]}. The banks are numbered
-``2 * rowbank + parity``. A block touches one, two or four tiles, and reads
-each of the eight banks at most once.
+The word goes to column-parity bank w & 1, which equals gw & 1. A bank address
+is {line[4:0], r[3:2], w[1]}. The banks are numbered ``2 * rowbank + parity``.
+A block touches one, two or four tiles, and it reads each of the eight banks
+at most once, even where it crosses a tile edge.
 
-Chroma tile rows are de-interleaved when the lane writes them: U samples 0 to
-7 of the row go to words 0 and 1, V samples 0 to 7 to words 2 and 3, in order.
-A tile row is written in two cycles on its row-bank pair: words 0 and 1 first,
-then words 2 and 3 from a 128-bit holding register.
+Chroma tile rows are de-interleaved when the lane writes them. U samples 0 to
+7 of the row go to words 0 and 1, and V samples 0 to 7 to words 2 and 3, in
+order. A U or V window then reads like a luma window, and one chroma
+coordinate yields one sample, U or V, as the output order requires. A tile row
+is written in two cycles on its row-bank pair, words 0 and 1 first, then words
+2 and 3 from a single 128-bit holding register. Consecutive rows of a tile go
+to different row banks, so the lane accepts one row per cycle.
 
 Bicubic filter
---------------
+~~~~~~~~~~~~~~
 
 The coefficient table has 32 phases. Register word ``p`` holds the four taps
 of phase p as signed 8-bit values, tap 0 in bits [7:0] to tap 3 in bits
-[31:24]; a unity filter sums to 64. With the block samples S[r][c] (10-bit,
-unsigned), tap shifts dx, dy and phases px, py:
+[31:24]. A unity filter sums to 64. With the block samples S[r][c] (10-bit,
+unsigned), tap shifts dx, dy and phases px, py, the filter computes:
 
 ::
 
@@ -190,171 +250,554 @@ unsigned), tap shifts dx, dy and phases px, py:
     out  = clamp((v + 2048) >>> 12, 0, 1023)
     sample_data = {out[9:0], 6'b0}                     // P010
 
-Output order
-------------
-
-Each lane emits, for every band j of every frame, its S luma segments (stripes
-s = 0 to S-1, each 64 x 32 in raster order, row by row, column 0 to 63), then
-its S chroma segments (each 16 rows of 32 UV pairs, in raster order, U before
-V at each pair, so 64 samples a row). ``sample_last`` marks the last sample of
-each segment. Frames follow each other in keyframe order.
-
-Lane pipeline and hit latency
------------------------------
+Lane pipeline
+-------------
 
 =====  =====================================================================
 cycle  stage
 =====  =====================================================================
 1      coordinate input register
 2      tag match on the block's tiles, victim choice, bank address select
-3      miss queue (bypassed when empty and hit); bank address register
+3      miss queue (bypassed when empty and hit), bank address register
 4      SRAM read
 5      SRAM data (218 ps after the edge), window select
-6-8    horizontal filter
+6-8    horizontal filter, four rows of four taps
 9-11   vertical filter
 12     round, clamp, pack into the output buffer, whose head is the lane's
        output register
 =====  =====================================================================
 
-Hit latency is measured in clock edges: a coordinate captured in the lane's
+The window origin arrives from the top, so the tile coordinates are bit
+fields of it and the tag match fits in stage 2 together with the bank address
+select.
+
+Hit latency is measured in clock edges. A coordinate captured in the lane's
 input register at edge E reaches the lane's sample output register at edge
-E+11 (12 cycles) with the queue empty, no fill on the banks and the output
-not held back. From the interpolator's launch register (edge E-1) to the
-top's sample port register (edge E+12) it is 14 cycles. No stage after the
-queue has a stall input.
+E+11 (12 cycles), with the queue empty, no fill on the banks and the output
+not held back. From the interpolator's launch register (edge E-1) to the top's
+sample port register (edge E+12) it is 14 cycles, the architecture's limit.
+Neither the coordinate link nor the sample link may therefore gain a register
+stage.
 
 Tag store and victim rule
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each of the 32 lines holds a tag {frame parity, plane, tile x, tile y}, a state
-(invalid, pending, valid), a lock count, a segment stamp and a stale flag.
+Each of the 32 lines holds a tag {frame parity, plane, tile x, tile y}, a
+state (invalid, pending, valid), a lock count, a segment stamp and a stale
+flag.
 
 * A coordinate in the tag stage looks up its up to four tiles. If all are
   present (valid or pending), it takes one lock on each of their lines, stamps
-  them with its segment number and moves on; the lock is released when its
-  bank read is issued. Otherwise it allocates a victim line for the first
-  missing tile, sends a demand fetch, and tries again next cycle.
+  them with its segment number and moves on. The lock is released when its
+  bank read is issued. A coordinate held in the tag stage's result register or
+  in the queue bypass is therefore counted too. Otherwise the coordinate
+  allocates a victim line for the first missing tile, sends a demand fetch,
+  and tries again next cycle.
 * A line that is pending or locked is never a victim, and a line matched in
-  the same cycle is never a victim.
-* Segment classes, against the segment number ``cs`` of the coordinate stream:
-  a line stamped ``cs + 1`` (by a hint or a coordinate of the next segment) is
-  protected; a demand miss may take it only when no other victim exists and
-  it is valid and unlocked. A line stamped ``cs`` is live while its plane is
-  the current one and its tile row is at least the current block's top tile
-  row minus 1; otherwise it is dead. Every other stamp is dead.
-* Victim order: invalid lines first, then dead lines, then (demand misses
-  only) protected lines; lowest line index first within a class.
+  the same cycle is never a victim. A stale line neither matches nor is a
+  victim until its fill ends.
+* Segment classes are judged against the segment number ``cs`` of the
+  coordinate stream. A line stamped ``cs + 1`` (by a hint or a coordinate of
+  the next segment) is protected. A demand miss may take it only when no other
+  victim exists and it is valid and unlocked. A line stamped ``cs`` is live
+  while its plane is the current one and its tile row is at least the current
+  block's top tile row minus 1, and otherwise it is dead. Every other stamp is
+  dead.
+* Victims are taken in class order, invalid lines first, then dead lines, then
+  (for demand misses only) protected lines. Within a class the lowest line
+  index goes first.
 * A hint takes the tag match in any cycle in which the coordinate there is
-  absent or cannot advance, and takes it ahead of the coordinate once it has
-  waited ``HINT_WAIT`` (16) cycles. A hint that hits stamps its line with its
-  segment number. A hint that misses and finds a free or dead victim
-  allocates it and sends a prefetch fetch. A hint that finds no victim gives
-  up the tag match, keeps its credit, restarts its wait count, and tries again
-  later; it never takes priority over the coordinate twice in a row without
-  progress.
+  absent or cannot advance. It takes the match ahead of the coordinate once it
+  has waited ``HINT_WAIT`` (16) cycles. A hint that hits stamps its line with
+  its segment number. A hint that misses and finds a free or dead victim
+  allocates it and sends a prefetch fetch.
+* A hint that finds no victim gives up the tag match, keeps its credit,
+  restarts its wait count and tries again later. It never takes priority over
+  the coordinate twice in a row without progress, because the coordinate's
+  progress is what frees lines.
 * At the last window of a frame (the coordinate with ``coord_frame_end``),
   once its bank read has issued, every line of that frame parity is
-  invalidated; a pending one is marked stale and becomes invalid when its
-  fill ends. So a tile of frame N never hits for frame N+2.
+  invalidated. A pending line is marked stale instead and becomes invalid when
+  its fill ends. A tile of frame N thus never hits for frame N+2.
 
 Miss queue
-----------
+~~~~~~~~~~
 
-``MISS_QUEUE_DEPTH`` entries (4 to 16, set to 8). Coordinates leave in order.
-The head issues its bank read when every line it names is valid, no fill
-writes any bank in that cycle, and the output buffer has room for it.
+The queue has ``MISS_QUEUE_DEPTH`` entries (4 to 16, set to 8). Coordinates
+leave in order, each with its eight bank addresses. The head issues its bank
+read when every line it names is valid, no fill writes any bank in that
+cycle, and the output buffer has room for it. The depth is the parameter that
+moves the lane's size most. Below 8 the lane loses the lookahead that keeps it
+74.7% busy behind outstanding misses, and the block is then rated for 8K30
+only.
 
 Fill engine
 -----------
 
-* Each lane has a request queue of ``FETCH_CREDITS`` entries; the lane sends a
+* Each lane has a request queue of ``FETCH_CREDITS`` entries. The lane sends a
   fetch only while it holds a credit, and the engine returns one when it takes
   the request out of the queue.
-* Arbitration: demand requests ahead of prefetch ones; round robin among
-  lanes within a class.
+* Demand requests go ahead of prefetch ones. Within a class the lanes are
+  served round robin.
 * A taken request gets a staging slot (0 to 15) and sixteen single-beat AXI
-  reads (ARLEN 0, ARSIZE 5, ARBURST INCR, ARCACHE 0011, ARPROT 000),
-  ARID equal to the slot, for tile rows 0 to 15 in order.
+  reads (ARLEN 0, ARSIZE 5, ARBURST INCR, ARCACHE 0011, ARPROT 000), with ARID
+  equal to the slot, for tile rows 0 to 15 in order. The engine keeps each
+  slot's lane and line and drives the line on the fill bus.
 * Tiles are delivered on the fill bus in the order their slots were taken,
-  each as 16 consecutive rows, 0 to 15, one row a cycle. A beat of the tile
-  at the head of that order that arrives in order goes straight to the fill
-  bus; any other beat is written into the staging buffer at {slot, row} and
-  read from it later.
-* RREADY comes from a register. An R beat whose slot has no read outstanding
-  is dropped and counted; a beat with RRESP other than OKAY is delivered and
-  counted.
+  each as 16 consecutive rows, 0 to 15, one row a cycle. A beat of the tile at
+  the head of that order that arrives in order goes straight to the fill bus.
+  Any other beat is written into the staging buffer at {slot, row} and read
+  from it later.
+* RREADY comes from a skid register, so that a beat accepted in the cycle in
+  which a staging read takes the port still has a place to go.
+* An R beat whose slot has no read outstanding is dropped and counted. A beat
+  with RRESP other than OKAY is delivered as data and counted.
 
 Prefetcher
-----------
+~~~~~~~~~~
 
 For each lane, the prefetcher knows the segment that the interpolator is
 walking (segment k, with its rows) and computes the next segment's tile
-rectangle from the bounding box of its six vertices (the extremes of a
-bilinear patch are at its corners), widened by the filter's reach (-1, +2)
-and clamped to the plane. It hints that rectangle one tile row at a time, top
-to bottom, spreading the rows over the current segment's walk so that the
-next segment's tile row t is hinted once the current walk's block top reaches
-tile row t of its own plane (all rows by the current segment's last row). A
-hint for a segment of band j+1 is sent only when band j+1 may start (its
-start condition below).
+rectangle from the bounding box of its six vertices. The extremes of a
+bilinear patch lie at its corners, so the box is exact. The box is widened by
+the filter's reach (-1, +2) and clamped to the plane. The prefetcher hints
+that rectangle one tile row at a time, top to bottom, and spreads the rows
+over the current segment's walk. The next segment's tile row t is hinted once
+the current walk's block top reaches tile row t of its own plane, and every
+row is hinted by the current segment's last row. A hint for a segment of band
+j+1 is sent only when band j+1 may start.
+
+Hinting one tile row at a time keeps the cache within 32 lines. At identity a
+luma segment's windows touch 6 x 4 = 24 tiles and the next segment brings 16
+new ones, so hinting a whole segment at once would need 40 lines (42 at the
+change from luma to chroma).
 
 Band start and LEAD
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 Band j of a frame may start (coordinates and hints) when vertex rows j and
-j+1 are evaluated and keyframe j + 1 + LEAD of that frame has been written,
-or the frame's last keyframe has. Firmware writes keyframe k only when source
-rows up to 32k are in memory. The lowest source luma row that band j reads is
-above 32(j+1) + D + 2 + 15, with D the largest downward vertical correction in
-rows and 15 the rounding to a tile; chroma adds up to 16 more luma rows. So
-LEAD = ceil((D + 33) / 32) covers it; at D = 64, LEAD = 4 (the reset value).
+j+1 are evaluated and keyframe j + 1 + LEAD of that frame has been written, or
+the frame's last keyframe has. Firmware writes keyframe k only when source
+rows up to 32k are in memory, so the warp never reads a source row before it
+is written.
+
+LEAD is derived from the deepest source row that band j can read. Its lowest
+output row is 32j+31, which is above the next vertex row 32(j+1). A downward
+vertical correction of up to D rows, the filter's two rows below the sample
+and the rounding of up to 15 rows to a whole tile take the lowest luma row read
+to 32(j+1) + D + 2 + 15. Chroma tiles are 16 chroma rows, which is 32 luma
+rows, so chroma adds up to 16 more luma rows. Keyframe j + 1 + LEAD guarantees
+rows up to 32(j + 1 + LEAD), so
+
+    LEAD = ceil((D + 33) / 32)
+
+covers both planes. At D = 64 rows, LEAD = 4, which is the reset value.
+
+Memories
+--------
+
+=====================  ================  ======  ===================================
+group                  macro             count   organisation
+=====================  ================  ======  ===================================
+lane tile cache        fakeram_256x64    32      8 per lane, 4 row banks x 2
+                                                 column-parity banks, 32 tiles
+fill staging buffer    fakeram7_256x256  1       16 tiles x 16 rows, addressed
+                                                 {ARID, row}
+vertex-row stores      fakeram_256x64    4       a ring of four vertex rows, 241
+                                                 vertices of 64 bits each
+keyframe stores        fakeram_256x64    2       one ring of 128 keyframes, 4 words
+                                                 (256 bits) each, interleaved across
+                                                 the two stores
+=====================  ================  ======  ===================================
+
+That is 39 macros. Each one sits behind a wrapper module (``eis_sram_256x64``
+or ``eis_sram_256x256``). The kit's SRAM Liberty is typical only, so all SRAM
+timing carries a 10% derate, and every figure that rests on it is an estimate.
+
+A tile is 16 x 16 samples of one plane, held as 16-bit samples. Row r of a
+tile goes to row bank r mod 4, and 64-bit word w of that row goes to the even
+or odd column bank by w mod 2. A 4x4 window covers four consecutive rows, one
+in each row bank, and at most two consecutive words per row, one in each
+parity bank. Each bank is thus read once per window.
+
+Fill writes have priority over window reads in the banks. Each macro has a
+single port and a window reads all eight banks, so a window read waits while
+any bank of the lane is written.
+
+The staging buffer's single port carries both the AXI writes and the fill-bus
+reads, two accesses for a staged beat. Beats of the head tile that arrive in
+order bypass it (see Sizes and margins).
+
+Vertex rows are evaluated in order into slots j mod 4. A slot is reused only
+after its row is retired, that is when every lane has finished band j (and,
+for a frame's last row B, band B-1). A lane can therefore run at most two
+bands ahead of the slowest lane, counting the step from one frame to the
+next as one band.
+
+The keyframe ring is written by firmware through the ring and read by the
+mesh evaluator. A keyframe becomes visible to the evaluator only when its last
+word is written. Its slot is freed when every lane has finished the band that
+uses it, so slots are freed in the order they were written.
 
 Clocks, resets and modes
 ------------------------
 
-======  ===========  ===========  =============================
-clock   port         func         shift
-======  ===========  ===========  =============================
-main    ``clk``      1.0 ns       10 ns
-ring    ``ring_clk`` 10 ns        10 ns, asynchronous to clk
-======  ===========  ===========  =============================
+======  ==============  ===========  ===========
+clock   port            func         shift
+======  ==============  ===========  ===========
+main    ``clk``         1.0 ns       10 ns
+ring    ``ring_clk``    10 ns        10 ns
+======  ==============  ===========  ===========
 
-* ``rst_n`` is asserted asynchronously and released through a two-flop
-  synchronizer. The synchronizer output feeds a three-stage pipeline to each
-  lane and an equal three-stage pipeline to the top's own logic, so every lane
-  leaves reset in the same cycle as the top. The synchronizer output (before
-  the pipeline) gates ARVALID and RREADY, so both fall as soon as rst_n falls.
-* ``ring_rst_n`` is synchronous to ring_clk. The ring node takes a packet in
-  the first ring cycle after it is sampled high.
-* Every other register uses its domain's reset synchronously. The clock-gate
-  wrapper ORs the domain's reset into the enable.
-* In shift mode (scan_mode = 1) the reset synchronizer outputs are bypassed
-  by rst_n and ring_rst_n, so the tester controls reset.
-* Minimum lengths: rst_n low for at least 64 clk cycles and 4 ring_clk
-  cycles while both clocks run (the ring node must see the main reset through
-  its synchronizer); ring_rst_n low for at least 2 ring_clk cycles.
+The ring clock is asynchronous to the main clock in both modes. The two
+domains meet only in the ring node.
+
+Resets
+~~~~~~
+
+``rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer. The synchronizer's output feeds a three-stage pipeline to each
+lane and an equal three-stage pipeline to the top's own logic, so every lane
+leaves reset in the same cycle as the top. The synchronizer's output, before
+the pipeline, gates ARVALID and RREADY, so both fall as soon as rst_n falls.
+``rst_n`` is also the AXI port's ARESETn.
+
+``ring_rst_n`` is synchronous to ring_clk. The ring master releases it for the
+whole ring at once, and a ring packet has no ready, so the ring node takes a
+packet in the first ring cycle after ring_rst_n is sampled high. A two-flop
+reset synchronizer there would lose the packets of the first two or three ring
+cycles.
+
+Every other register uses its domain's reset synchronously, because no ASAP7
+scan flop has an asynchronous reset. The clock-gate wrapper ORs the domain's
+reset into the enable, so that every gated register is clocked while reset is
+held. In shift mode (scan_mode = 1) the reset synchronizer outputs are
+bypassed by rst_n and ring_rst_n, so the tester controls reset.
+
+While a domain is in reset, none of its ports accepts a transfer. The outcome
+of a reset for each kind of transfer in flight is given in the interface
+description.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+============  ================================================  ===================
+reset         minimum low time, both clocks running             what it must clear
+============  ================================================  ===================
+rst_n         64 clk cycles and 4 ring_clk cycles               synchronizer and
+                                                                pipelines, ring
+                                                                handshake
+ring_rst_n    2 ring_clk cycles                                 ring node, ring
+                                                                queues
+============  ================================================  ===================
+
+The main domain alone needs only a few clk cycles, because the synchronizer
+and the pipelines carry the reset to every register. The 4 ring_clk cycles let the ring node
+see the main reset through its own two-flop synchronizer and drop a handshake
+in progress before the main side leaves reset. Without that, the main side
+would see the old request again after reset and perform it a second time.
+At the nominal clock ratio 4 ring_clk cycles are 40 clk cycles, and 64 leaves
+margin for clock variation.
+
+Each reset alone
+~~~~~~~~~~~~~~~~
+
+A main reset alone clears the whole main domain. Every register returns to
+its reset value, the coefficient table and both frame copies included, the
+keyframe ring and the vertex rows are emptied, every tag line becomes invalid
+and every credit returns to its full count. The ring domain keeps running. The
+ring node keeps passing packets for other nodes with one ring cycle of delay,
+answers requests for this block with an error of status RESET while it sees
+the main domain in reset, and answers the requests already queued the same
+way. Requests that reach the node from the fifth ring_clk edge after rst_n
+rises are performed.
+
+A ring reset alone clears the ring node, its request and response queues and
+its handshake request. The main domain keeps walking and keeps every register.
+An access whose handshake was in progress either takes effect whole or does
+not take effect at all, and it gets no response. The main side finishes its
+half of the handshake on its own when it sees the request fall.
+
+Modes
+~~~~~
+
+=======  ===========  =============  ==========================================
+mode     ``scan_en``  ``scan_mode``  use
+=======  ===========  =============  ==========================================
+func     0            0              normal operation
+shift    1            1              scan shift at 100 MHz on both clocks
+=======  ===========  =============  ==========================================
+
+Clock gates are ICG cells behind the ``eis_clock_gate`` wrapper, with the test
+enable driven by scan_en.
 
 Ring node
 ---------
 
 Requests for this node (node id ``RING_NODE_ID``, 8'h10) are taken off the
-ring into an 8-entry request queue in the ring domain; the slot they held
+ring into an 8-entry request queue in the ring domain, and the slot they held
 leaves the node empty. Other packets pass with one ring cycle of delay. The
 queue's head crosses to the main domain by a four-phase request/acknowledge
-handshake whose request data is held stable in a ring-domain register while
-the request is high; each side synchronizes the other's level with two flops.
-The main side performs the access and returns the read data with its
+handshake. Its request data is held stable in a ring-domain register while
+the request is high, and each side synchronizes the other's level with two
+flops. The main side performs the access and returns the read data with its
 acknowledge. Responses wait in a 4-entry queue in the ring domain and go out
 in the next empty ring slot. Ring packets never wait:
 
 * A request that finds the request queue full is answered in its own slot by
   an error response with status BUSY.
 * While the ring node sees the main domain in reset (through a two-flop
-  synchronizer of the main reset), requests are answered at once with an error
-  response with status RESET, and a handshake in progress is abandoned with the
-  same response. Such a write may or may not have taken effect.
-* A ring reset empties both queues and drops the request level; an access in
+  synchronizer of the main reset), requests are answered at once with an
+  error response with status RESET, and a handshake in progress is abandoned
+  with the same response. Such a write may or may not have taken effect.
+* A ring reset empties both queues and drops the request level. An access in
   flight may or may not take effect and gets no response.
 
-The ring packet format and the register map are in the interface
-description.
+The main side captures the request data when it sees the request rise, at
+most three clk cycles after it rose. A ring reset can change that data only
+at the next ring_clk edge, ten clk cycles later, so an access always uses
+whole data.
+
+Scan
+----
+
+The design has full scan. Every flop is on a chain except the synchronizers'
+first stages and the flops of the reset synchronizers. A chain holds at most
+1,000 flops and never mixes clock domains.
+
+=======================  ==========  ============  ========================
+level                    chains      ports         flops at most
+=======================  ==========  ============  ========================
+each lane                8           ``scan_in``   8,000
+                                     [8L+7:8L]
+top, main domain         7           32 to 38      7,000
+top, ring domain         1           39            1,000
+=======================  ==========  ============  ========================
+
+The lane's chains are stitched after placement, so its RTL ties ``scan_out``
+low. The ring domain holds the request and response queues, the handshake
+register and the ring port registers, an estimated 850 flops, so it fits one
+chain with a small margin.
+
+Floorplan
+---------
+
+The ISP leaves a strip of about 5:1, with the temporal noise-reduction block
+on the north and the output scaler on the south. The data flows from west to
+east, and the floorplan follows it.
+
+* The west end holds the top's own region. The AXI registers sit at the west
+  edge with the staging buffer beside them, then the fill engine, the mesh
+  evaluator, the interpolator and the six mesh and keyframe stores. The ring
+  node and the scan ports sit at the north edge of this region.
+* The four lanes stand in one row east of it, lane 0 nearest the fill engine,
+  separated by plain channels of at most 10 um.
+* A corridor along the south edge, under the lanes, carries the fill bus, the
+  coordinate streams, hints, tile requests and the returning sample streams.
+  It holds each lane's link registers and output buffer beside the lane. The
+  sample streams leave at the east end of the corridor.
+* Inside a lane, the eight banks stand in four columns of two at the lane's
+  west and east sides. They are mirrored in pairs so that each pair's pins
+  face one shared channel. The tag store, queue and window select sit between
+  them, and the filter runs along the south edge towards the pins.
+
+Utilization is the standard-cell area, taps included and fill excluded, over
+the core area less the macro footprints. The project's own script measures it
+on the placed lane. The sizes below are first estimates, to be replaced by
+figures from the first synthesis.
+
+=====================  ===============  =============================================
+item                   size             derivation
+=====================  ===============  =============================================
+256x64 macro           16.72 x 42 um    kit view
+256x256 macro          33.25 x 84 um    kit view
+lane                   127 x 96 um      8 macros (5,618 um2) and 3,400 um2 of cells
+                                        at 52% of the remaining 6,574 um2
+lane row               538 um           4 lanes and 3 channels of 10 um
+top's own region       about 100 um     staging buffer and six 256x64 macros, about
+                       wide             7,000 um2, with 17,000 cells
+corridor               about 30 um      the top's east-west signals on M4 and M6
+die                    640 x 130 um     lane height and corridor, with edge margin
+=====================  ===============  =============================================
+
+Lanes route on M1 to M6 only, and the top routes over them on M7, which runs
+north-south. East-west top wiring therefore stays in the corridor, which is
+the strip's binding resource. The table counts the signals that cross the
+corridor's west end, west of lane 0. The sample streams run east from each
+lane and do not cross it.
+
+==================================  =========  =========
+group                               per lane   shared
+==================================  =========  =========
+coordinates and their credit        51
+hints and their credit              24
+tile requests and their credit      28
+fill valid                          1
+reset                               1
+fill bus data, line, row, last                 266
+coefficient writes                             38
+scan                                16         1
+**total**                           121        305
+==================================  =========  =========
+
+That is about 730 signals without scan and 790 with it. At a pitch of 48 nm
+on M4 and 64 nm on M6, a 30 um corridor holds about 1,090 horizontal tracks
+on the two layers, before the power grid takes its share.
+
+Power grid
+----------
+
+Each lane has M1/M2 rails and M5/M6 straps, and its supply pins are on M6. The
+top adds M7 straps over everything, including the lanes, and M8 and M9 carry
+power only. The top is fed at stated bump positions on M9, not over all of its
+straps. The positions are listed in the integration notes.
+
+Clock structure
+---------------
+
+The main clock enters at the middle of the south edge, into the corridor. The
+top's tree runs a trunk along the corridor to a tap at each lane's clock pin
+and at the top's register groups, and it is balanced to the lanes' insertion
+delay taken from their timing views. The ring clock enters on the north edge
+and feeds only the ring node. In shift mode both clocks run at 100 MHz from
+their own pins.
+
+Sizes and margins
+-----------------
+
+Throughput
+~~~~~~~~~~
+
+8K60 in P010 is 7680 x 4320 x 1.5 x 60 = 2,985,984,000 samples per second,
+2.986 per cycle at 1.0 GHz. Per lane and band that is 30 x 64 x 32 = 61,440
+luma samples and 30 x 32 x 2 x 16 = 30,720 chroma samples, 92,160 in all. A
+band lasts 1/60 s / 135 = 123.5 us, which is 123,457 cycles, so a lane must
+emit 0.747 samples per cycle. The remaining quarter of the lane's cycles
+carries fill writes and miss stalls.
+
+Fetch rate
+~~~~~~~~~~
+
+At a random sub-tile shift a luma segment's windows span 67 x 35 samples. Each
+segment brings 4 new tile columns (the walk advances 64 samples), and the span
+covers on average 1 + 34/16 = 3.1 tile rows, about 12.5 new tiles. A chroma
+segment spans 35 pairs x 19 rows, about 4 x 2.1 = 8.5 new tiles. The budget
+takes 13 and 10, which leaves room for rotation and scale. At worst alignment
+(a still camera at identity) the windows reach one sample before and two after
+each segment, so a luma segment needs 4 new columns of 4 tile rows (16 tiles)
+and a chroma segment 4 of 3 (12 tiles).
+
+===================  =========  ===========  ==============  ===============  =========
+case                 luma       chroma       tiles per lane  AXI beats per    data
+                     tiles      tiles        and band        cycle            rate
+===================  =========  ===========  ==============  ===============  =========
+average              13         10           690             0.36             11.5 GB/s
+worst alignment      16         12           840             0.44             14 GB/s
+worst chroma half               12           360             0.56             18 GB/s
+===================  =========  ===========  ==============  ===============  =========
+
+Beats per cycle are 4 lanes x tiles x 16 rows over 123,457 cycles. The chroma
+half of a band lasts 30,720 / 0.747 = 41,152 cycles, which is why its rate is
+higher. The fill bus carries one row per cycle, so its load equals these beat
+rates.
+
+With 400 cycles of memory latency and 0.56 beats per cycle, 224 beats are in
+flight, within the 256 that the 16 staging slots allow.
+
+Staging port
+~~~~~~~~~~~~
+
+Written and read for every beat, the staging port would be busy 2 x 0.36 =
+72% on average, 87% at worst alignment and 112% in the chroma half, which it
+cannot carry. Beats of the tile at the head of the delivery order that arrive
+in order therefore bypass the port. Because every read of a tile carries the
+same ID, its beats return in row order, so a beat is staged only when its tile
+is not yet at the head. If a share f of the beats is staged, the port is busy
+2 x 0.56 x f = 1.12 f in the worst chroma half, and it keeps up while f is
+below 0.89. The identity workload run prints the port's busy share for the
+luma and chroma halves.
+
+Fill writes against window reads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A tile row occupies its row-bank pair for two cycles, and back-to-back rows of
+a tile overlap by one cycle on different row banks, so a tile blocks a lane's
+window reads for 17 cycles.
+
+===================  ===============  ====================  ====================
+case                 blocked cycles   share of the time     read availability
+===================  ===============  ====================  ====================
+average              690 x 17         9.5%                  90.5%
+worst alignment      840 x 17         11.6%                 88.4%
+worst chroma half    360 x 17         14.9%                 85.1%
+===================  ===============  ====================  ====================
+
+The chroma half's share is taken over its own 41,152 cycles. Against the
+74.7% of cycles in which the lane must read, this leaves at least 10 points
+for miss stalls and output backpressure.
+
+SRAM read
+~~~~~~~~~
+
+The macro gives read data 218 ps after its clock edge, 240 ps with the 10%
+derate, and wants 50 ps of setup and hold on its inputs at every corner. Stage
+5 therefore has about 1000 - 30 - 240 = 730 ps, less the register's setup and
+the 5% derate, for window select, about ten levels of simple logic. The bank
+address register has a whole cycle less 80 ps and its own delay to reach the
+eight macros. The
+50 ps hold at the fast corner needs delay on the short paths into the macros.
+
+Links between the top and the lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every link is one cycle from the top's launch register to the lane's input
+register. The longest is about 550 um, from the interpolator to lane 3, and
+the sample link from lane 0 to the port register at the east end is nearly as
+long. After 30 ps of uncertainty, the registers' own delay and the clock skew
+between the two taps, about 850 ps remain, so the repeated wire must stay
+below about 1.5 ps per um. The fill bus, hints and tile requests may take a
+register stage at mid-strip as a fallback, which their credits tolerate. The
+coordinate and sample links may not, because of the hit latency.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The limit is 3% per rail, and the drops of the two levels add, so the lane
+takes 1% and the top 2%. The top's share covers the path from the M9 bumps
+through M8, M9 and the M7 straps to every lane's M6 supply pins, and it
+carries all four lanes' current. The analysis takes 2.0 mW per 256x64 and 6.0
+mW per 256x256 macro in active read, which is 16 mW for the macros of a lane
+and 18 mW for those of the top (82 mW for the block), together with the cells'
+power at the workload run's activity.
+
+Other limits
+~~~~~~~~~~~~
+
+=============  ===========================================================
+item           limit
+=============  ===========================================================
+cells          lane about 28,000, top about 17,000, 129,000 in all
+period         1000 ps at SS 0.63 V 100 C, 30 ps setup and 10 ps hold
+               uncertainty, 5% derate, hold also met at FF
+port budgets   AXI 450 ps, samples 400 ps, ring 5 ns, each input and output
+               registered at the port
+utilization    52% starting in the lane, plain channels at most 10 um
+SLVT           at most 25% of the cells at each level
+layers         lane M1 to M6, top signals to M7, M8 and M9 power only
+=============  ===========================================================
+
+Verification
+------------
+
+The specification and a bit-exact reference model come before the RTL. The
+tile cache protocol (tag states, hints, requests, fills, lock counts and the
+miss queue) is model-checked with two small models, one of the messages
+between a lane and the fill engine and one of the lane pipeline cycle by
+cycle, which ``make model`` runs. The top-level testbench checks the outputs
+against this specification's arithmetic. Its workload run covers a region of
+the 8K frame with a stabilizing homography, keyframes ahead of the walk and an
+AXI model with 200 to 400 cycles of latency and responses out of ID order. It
+prints ``FIGURE samples_per_kcycle N`` over a steady-state window, and N must
+reach 2986. The AXI model fails any read outside the frame's buffer or of a
+row not yet written. The design review table lists the run that covers each
+finding.

@@ -1,0 +1,201 @@
+Grassquit-EIS design review
+===========================
+
+The plan was reviewed before any design work by readers who had no part in
+it, working concrete cases through it to break it. Rows R1 to R16 are the
+findings of that review. Rows S1 to S5 come from a second review of the plan
+as fixed, which checked the cache, frame and ring protocols again. Every fix
+below is in the specification. A row is marked "planned" until its test
+exists and passes, and "open" if it has run and failed.
+
+The top bench is ``tb_grassquit_eis`` and the lane bench ``tb_eis_lane``, each
+run with ``+test=NAME``. The message model and the pipeline model are the two
+protocol models that ``make model`` checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - test or run
+     - status
+   * - R1
+     - With the queue full, hints got the tag match only in idle cycles and so
+       never ran. The next segment's tiles became serial demand misses and
+       throughput fell to about 36%. A segment that hits everywhere also gave
+       hints no slot.
+     - serious
+     - A hint takes the tag match whenever the coordinate is absent or
+       stalled, and ahead of it after 16 cycles of waiting. The fill engine
+       serves demand requests first.
+     - top ``workload`` with 400-cycle latency (throughput, demand misses per
+       segment), pipeline model
+     - planned
+   * - R2
+     - Hinting a whole segment needs 40 lines at identity and 42 at the change
+       to chroma, so hints evicted live tiles, which came back as demand
+       misses. Offsets of 14 or 15 samples gave 36 to 40.
+     - serious
+     - Hints go one tile row at a time. A victim is an invalid line or a dead
+       unlocked one, and otherwise the hint waits with its credit held.
+     - top ``identity`` (identity, shifts of 1, 14 and 15, 5 degree roll),
+       message model
+     - planned
+   * - R3
+     - Lane 0 starts frame N+1 while lane 3 finishes frame N. One register set
+       sends one of them to the wrong buffer, and a cached tile of frame N
+       hits for frame N+1.
+     - serious
+     - A frame parity bit runs from the keyframe to every tag and selects one
+       of two frame register copies.
+     - top ``frames``
+     - planned
+   * - R4
+     - Windows at the frame edges requested tiles outside the plane, about
+       15,000 reads a frame outside the buffer.
+     - serious
+     - Each tap is clamped to the plane, so the window repeats the edge.
+       Non-OKAY responses are counted.
+     - top ``edges``
+     - planned
+   * - R5
+     - A pending, locked tag line behind a clock gate kept its state through
+       reset, because the gate's enable was low, and the lane hung on the
+       next touch of that tile.
+     - serious
+     - The clock-gate wrapper ORs the reset into its enable.
+     - four-state reset simulation, top ``main_reset``
+     - planned
+   * - R6
+     - A two-flop ring reset synchronizer held the node in reset for two or
+       three ring cycles after release, and a packet sent then was lost.
+     - serious
+     - ``ring_rst_n`` is synchronous and released for the whole ring, and the
+       node takes a packet in the first cycle after it.
+     - top ``ring_reset``
+     - planned
+   * - R7
+     - With a 64-row correction, band j read source rows about 250 us before
+       the sensor wrote them.
+     - serious
+     - Band j starts only when keyframe j+1+LEAD is written, with LEAD derived
+       in the specification.
+     - top ``pacing``
+     - planned
+   * - R8
+     - The hit latency of 14 ended inside the lane, and the output register,
+       the port register and the links made it 15 to 16.
+     - serious
+     - Latency is defined from the lane's input register to its output
+       register, 12 cycles, and 14 from the interpolator to the port. No link
+       gains a register.
+     - lane ``latency``, latency assertion on lanes 0 and 3 in the top bench,
+       RTL and netlist
+     - planned
+   * - R9
+     - The utilization measure was undefined, and one lane gave 41%, 52% or
+       64% by different measures.
+     - serious
+     - Utilization is cell area, taps included, over the core less the macro
+       footprints, measured by the project's own script.
+     - CI floorplan check on the placed lane
+     - planned
+   * - R10
+     - At worst alignment the staging port, written and read for every beat,
+       was 87% busy over a band and 112% in the chroma half.
+     - serious
+     - Beats of the head tile that arrive in order bypass the port.
+     - top ``identity`` (port busy share per half)
+     - planned
+   * - R11
+     - With a synchronous reset, ARVALID stayed high for a cycle into reset,
+       and late responses could land in freed slots.
+     - minor
+     - ``rst_n`` is the port's ARESETn, ARVALID and RREADY are gated by the
+       synchronizer, and stray beats are dropped and counted.
+     - top ``main_reset`` (reset in each cycle of a burst), top ``axi``
+     - planned
+   * - R12
+     - A beat accepted in the cycle in which a staging read starts had nowhere
+       to go, because RREADY fell one cycle late.
+     - minor
+     - RREADY comes from a skid register.
+     - top ``axi`` (RVALID held high, row scoreboard)
+     - planned
+   * - R13
+     - One holding register per row bank cost 1,024 flops, where only one
+       half-row is ever pending.
+     - minor
+     - A single 128-bit holding register.
+     - lane ``fills``
+     - planned
+   * - R14
+     - The fill bus carried the 4-bit staging slot, but the lane writes by its
+       5-bit line.
+     - minor
+     - The fill engine keeps each slot's line and drives it on the fill bus.
+     - lane ``fills`` (lines 16 to 31)
+     - planned
+   * - R15
+     - Raising the queue depth towards the cell estimate was read as logic
+       added to reach a size.
+     - not adopted
+     - The queue depth is the sizing parameter, 4 to 16, and every entry
+       serves as lookahead. It stays within 8 to 16 and is set at the first
+       synthesis.
+     - none needed
+     - n/a
+   * - R16
+     - A hit held unqueued in the tag stage was unlocked, so a hint took its
+       line as a victim, and the coordinate later filtered the hint's tile.
+     - serious
+     - The lock is taken at the tag match and held to the bank read, and a
+       line matched in the same cycle is never a victim.
+     - lane ``r16``, pipeline model
+     - planned
+   * - S1
+     - A demand miss chose as victim a line that was pending, or that a hint
+       had just filled for the next segment, so a fill landed in a line with
+       another tag or a prefetched tile was lost.
+     - serious
+     - A pending or locked line is never a victim. A line stamped for the next
+       segment is taken only by a demand miss with no other victim.
+     - message model, lane ``walk``
+     - planned
+   * - S2
+     - The parity bit repeats every two frames, so a tile of frame N still
+       cached hit for frame N+2.
+     - serious
+     - At a frame's last window the lane invalidates every line of that
+       parity, and pending lines become invalid when their fill ends.
+     - lane ``frame_end``, top ``frames``
+     - planned
+   * - S3
+     - The prefetcher hinted the next band's tiles before that band's start
+       condition held, and so read source rows not yet written.
+     - serious
+     - A hint for band j+1 is sent only when band j+1 may start, and LEAD
+       covers the deepest tile row that a hint can fetch.
+     - top ``pacing``
+     - planned
+   * - S4
+     - An overdue hint with no victim took the tag match ahead of the
+       coordinate in every cycle, and the coordinate, whose progress frees
+       lines, never moved.
+     - serious
+     - A hint that finds no victim yields the tag match and restarts its wait,
+       and never takes priority twice in a row without progress.
+     - lane ``overdue_hint``, pipeline model
+     - planned
+   * - S5
+     - Two ring writes in consecutive ring cycles met a node that could hold
+       only one access, and the second was lost without a response.
+     - serious
+     - Requests enter an 8-entry queue, and a request that finds it full is
+       answered with BUSY in its own slot.
+     - top ``workload`` (keyframe words back to back, one response each),
+       top ``ring_reset``
+     - planned
