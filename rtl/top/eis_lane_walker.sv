@@ -10,6 +10,7 @@ module eis_lane_walker
   input  logic                   walk_enable,
   input  logic [1:0][4:0]        frame_stripes,
   input  logic [1:0][7:0]        frame_bands,
+  input  logic [3:0][7:0]        row_index,
   input  logic [3:0]             row_frame,
   input  logic [3:0]             row_last,
   input  logic [3:0]             band_go,
@@ -68,6 +69,10 @@ module eis_lane_walker
   logic        current_plane;
   logic        current_frame;
   logic [1:0]  current_slot;
+  logic [7:0]  next_row;
+  logic        next_parity;
+  logic        next_parity_known;
+  logic        row_expected;
   logic [7:0]  current_vertex;
   logic [4:0]  current_stripes;
   logic [7:0]  current_bands;
@@ -129,7 +134,11 @@ module eis_lane_walker
   logic [2:0]  shift_y;
 
   // Open the next band once it may start
-  assign open_band = !next_open && walk_enable && band_go[next_slot];
+  // Open a band only on the row it expects, so a slot still holding an
+  // older row of the same frame never starts a band of the next frame
+  assign row_expected = (row_index[next_slot] == next_row)
+                     && (!next_parity_known || (row_frame[next_slot] == next_parity));
+  assign open_band = !next_open && walk_enable && band_go[next_slot] && row_expected;
   assign next_last_stripe = next_stripe == next_stripes - 5'd1;
   assign next_vertex = next_first_vertex + {2'd0, next_stripe, 1'b0};
 
@@ -144,6 +153,9 @@ module eis_lane_walker
       next_bands <= 8'd1;
       next_last_band <= 1'b0;
       next_first_vertex <= '0;
+      next_row <= '0;
+      next_parity <= 1'b0;
+      next_parity_known <= 1'b0;
     end else if (open_band) begin
       next_open <= 1'b1;
       next_frame <= row_frame[next_slot];
@@ -162,6 +174,9 @@ module eis_lane_walker
         next_stripe <= '0;
         next_open <= 1'b0;
         next_slot <= next_slot + (next_last_band ? 2'd2 : 2'd1);
+        next_row <= next_last_band ? 8'd0 : next_row + 8'd1;
+        next_parity <= next_last_band ? !next_frame : next_frame;
+        next_parity_known <= 1'b1;
       end
     end
   end

@@ -77,11 +77,10 @@ module eis_ring_handshake
   end
 
   // Hold the response while acknowledge is high
+  // No reset here: the ring side may sample it just after a main reset has
+  // cleared acknowledge, and must still see the finished access's answer.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      response_error <= 1'b0;
-      response_data <= '0;
-    end else if (result_valid) begin
+    if (result_valid) begin
       response_error <= result_error;
       response_data <= result_data;
     end

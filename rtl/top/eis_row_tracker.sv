@@ -37,6 +37,7 @@ module eis_row_tracker
   logic                                   retire_both;
   logic [VERTEX_ROW_SLOTS-1:0]            keyframes_ahead;
   logic [VERTEX_ROW_SLOTS-1:0]            band_ready;
+  logic [VERTEX_ROW_SLOTS-1:0]            next_row_follows;
 
   // Pick one finished band a cycle
   always_comb begin
@@ -110,6 +111,14 @@ module eis_row_tracker
     end
   end
 
+  // Check that the next slot holds row j + 1 of the same frame, not an older row
+  always_comb begin
+    for (int s = 0; s < VERTEX_ROW_SLOTS; s++) begin
+      next_row_follows[s] = (row_index[(s + 1) % VERTEX_ROW_SLOTS] == row_index[s] + 8'd1)
+                         && (row_frame[(s + 1) % VERTEX_ROW_SLOTS] == row_frame[s]);
+    end
+  end
+
   // Start a band once keyframe j + 1 + LEAD or the frame's last keyframe is written
   always_comb begin
     for (int s = 0; s < VERTEX_ROW_SLOTS; s++) begin
@@ -126,7 +135,7 @@ module eis_row_tracker
       band_ready <= '0;
     end else begin
       for (int s = 0; s < VERTEX_ROW_SLOTS; s++) begin
-        band_ready[s] <= row_valid[s] && row_valid[(s + 1) % VERTEX_ROW_SLOTS] && !row_last[s] && keyframes_ahead[s];
+        band_ready[s] <= row_valid[s] && row_valid[(s + 1) % VERTEX_ROW_SLOTS] && !row_last[s] && next_row_follows[s] && keyframes_ahead[s];
       end
     end
   end

@@ -55,6 +55,7 @@ module grassquit_eis
   logic                                cfg_valid;
   logic [PHASE_BITS-1:0]               cfg_addr;
   logic [31:0]                         cfg_data;
+  logic [VERTEX_ROW_SLOTS-1:0][7:0]    row_index;
   logic [VERTEX_ROW_SLOTS-1:0]         row_frame;
   logic [VERTEX_ROW_SLOTS-1:0]         row_last;
   logic [VERTEX_ROW_SLOTS-1:0]         band_go;
@@ -138,7 +139,7 @@ module grassquit_eis
     // The walkers follow band_go alone, so the row bookkeeping stays in the control
     /* verilator lint_off PINCONNECTEMPTY */
     .row_valid        (),
-    .row_index        (),
+    .row_index        (row_index),
     /* verilator lint_on PINCONNECTEMPTY */
     .row_frame        (row_frame),
     .row_last         (row_last),
@@ -172,6 +173,7 @@ module grassquit_eis
     .cfg_valid         (cfg_valid),
     .cfg_addr          (cfg_addr),
     .cfg_data          (cfg_data),
+    .row_index         (row_index),
     .row_frame         (row_frame),
     .row_last          (row_last),
     .band_go           (band_go),
