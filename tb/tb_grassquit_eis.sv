@@ -1,0 +1,1046 @@
+// Grassquit-EIS top testbench
+
+module tb_grassquit_eis;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int MAX_FRAMES = 8;
+  localparam int FRAME_WORDS = 16;
+  localparam int KEYFRAME_WORDS = 1024;
+
+  // Words of a frame record in frames.hex
+  localparam int FIELD_PARITY = 0;
+  localparam int FIELD_BUFFER = 1;
+  localparam int FIELD_LUMA_LO = 2;
+  localparam int FIELD_LUMA_HI = 3;
+  localparam int FIELD_CHROMA_LO = 4;
+  localparam int FIELD_CHROMA_HI = 5;
+  localparam int FIELD_STRIDE = 6;
+  localparam int FIELD_GEOMETRY = 7;
+  localparam int FIELD_KEYFRAMES = 8;
+  localparam int FIELD_FIRST_KEYFRAME = 9;
+  localparam int FIELD_ROW_BYTES = 10;
+  localparam int FIELD_ROWS = 11;
+  localparam int FIELD_CHECKED = 12;
+  localparam int RESET_CYCLES = 64;
+  localparam int RING_RESET_CYCLES = 2;
+
+  localparam logic [1:0] KIND_WRITE = 2'd0;
+  localparam logic [1:0] KIND_READ = 2'd1;
+  localparam logic [1:0] KIND_OK = 2'd2;
+  localparam logic [1:0] KIND_ERROR = 2'd3;
+  localparam logic [31:0] STATUS_RESET = 32'd2;
+  localparam logic [31:0] STATUS_NO_REGISTER = 32'd3;
+
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_CTRL = 16'h0001;
+  localparam logic [15:0] REG_STATUS = 16'h0002;
+  localparam logic [15:0] REG_LEAD = 16'h0003;
+  localparam logic [15:0] REG_KF_CREDIT = 16'h0004;
+  localparam logic [15:0] REG_KF_WRITE_SLOT = 16'h0005;
+  localparam logic [15:0] REG_AXI_ERR_COUNT = 16'h0006;
+  localparam logic [15:0] REG_AXI_DROP_COUNT = 16'h0007;
+  localparam logic [15:0] REG_DEMAND_COUNT = 16'h0008;
+  localparam logic [15:0] REG_FETCH_COUNT = 16'h0009;
+  localparam logic [15:0] REG_FRAME = 16'h0010;
+  localparam logic [15:0] REG_COEF = 16'h0100;
+  localparam logic [15:0] REG_KEYFRAME = 16'h1000;
+  localparam logic [31:0] ID_VALUE = 32'h45495301;
+
+  // Ports
+  logic         clk;
+  logic         rst_n;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [39:0]  axi_araddr;
+  logic [3:0]   axi_arid;
+  logic [7:0]   axi_arlen;
+  logic [2:0]   axi_arsize;
+  logic [1:0]   axi_arburst;
+  logic [3:0]   axi_arcache;
+  logic [2:0]   axi_arprot;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [255:0] axi_rdata;
+  logic [3:0]   axi_rid;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+  logic [3:0]   sample_valid;
+  logic [3:0]   sample_ready;
+  logic [63:0]  sample_data;
+  logic [3:0]   sample_last;
+  logic         ring_clk;
+  logic         ring_rst_n;
+  logic         ring_in_valid;
+  logic [63:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic [63:0]  ring_out_data;
+  logic         scan_en;
+  logic         scan_mode;
+  logic [39:0]  scan_in;
+  logic [39:0]  scan_out;
+
+  grassquit_eis dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .axi_arvalid   (axi_arvalid),
+    .axi_arready   (axi_arready),
+    .axi_araddr    (axi_araddr),
+    .axi_arid      (axi_arid),
+    .axi_arlen     (axi_arlen),
+    .axi_arsize    (axi_arsize),
+    .axi_arburst   (axi_arburst),
+    .axi_arcache   (axi_arcache),
+    .axi_arprot    (axi_arprot),
+    .axi_rvalid    (axi_rvalid),
+    .axi_rready    (axi_rready),
+    .axi_rdata     (axi_rdata),
+    .axi_rid       (axi_rid),
+    .axi_rresp     (axi_rresp),
+    .axi_rlast     (axi_rlast),
+    .sample_valid  (sample_valid),
+    .sample_ready  (sample_ready),
+    .sample_data   (sample_data),
+    .sample_last   (sample_last),
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .ring_in_valid (ring_in_valid),
+    .ring_in_data  (ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data (ring_out_data),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  eis_axi_memory u_memory (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .arvalid(axi_arvalid),
+    .arready(axi_arready),
+    .araddr (axi_araddr),
+    .arid   (axi_arid),
+    .arlen  (axi_arlen),
+    .arsize (axi_arsize),
+    .arburst(axi_arburst),
+    .arcache(axi_arcache),
+    .arprot (axi_arprot),
+    .rvalid (axi_rvalid),
+    .rready (axi_rready),
+    .rdata  (axi_rdata),
+    .rid    (axi_rid),
+    .rresp  (axi_rresp),
+    .rlast  (axi_rlast)
+  );
+
+  eis_ring_master u_ring (
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .ring_in_valid (ring_in_valid),
+    .ring_in_data  (ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data (ring_out_data)
+  );
+
+  eis_sample_sink u_sink0 (
+    .clk  (clk),
+    .valid(sample_valid[0]),
+    .ready(sample_ready[0]),
+    .data (sample_data[15:0]),
+    .last (sample_last[0])
+  );
+
+  eis_sample_sink u_sink1 (
+    .clk  (clk),
+    .valid(sample_valid[1]),
+    .ready(sample_ready[1]),
+    .data (sample_data[31:16]),
+    .last (sample_last[1])
+  );
+
+  eis_sample_sink u_sink2 (
+    .clk  (clk),
+    .valid(sample_valid[2]),
+    .ready(sample_ready[2]),
+    .data (sample_data[47:32]),
+    .last (sample_last[2])
+  );
+
+  eis_sample_sink u_sink3 (
+    .clk  (clk),
+    .valid(sample_valid[3]),
+    .ready(sample_ready[3]),
+    .data (sample_data[63:48]),
+    .last (sample_last[3])
+  );
+
+  // Run settings and case data
+  string test_name;
+  string case_folder;
+  real period_ns = 1.0;
+  real ring_offset_ns = 3.3;
+  longint watchdog_cycles = 200000;
+  int max_errors = 10;
+  int ring_reset_cycles = 0;
+  longint cycle = 0;
+  int errors = 0;
+  int lead;
+  int frame_count;
+  int slot_count = 0;
+  bit paced = 0;
+  int row_cycles = 60;
+  logic [31:0] run_words [8];
+  logic [31:0] frame_words [MAX_FRAMES * FRAME_WORDS];
+  logic [31:0] keyframe_words [KEYFRAME_WORDS];
+  logic [31:0] coef_words [32];
+  int frame_start [MAX_FRAMES][4];
+  int frame_end [MAX_FRAMES][4];
+  int copy_buffer [2] = '{-1, -1};
+  int tiles_at_reset = 0;
+  int error_beats_at_reset = 0;
+  int stale_beats_at_reset = 0;
+
+  // Clocks
+  initial begin
+    clk = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
+    end
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    ring_clk = 0;
+    #1;
+    #(ring_offset_ns);
+    forever begin
+      #5.0;
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // Report a failure
+  task automatic fail(input string message);
+    errors++;
+    $display("BENCH FAIL: %s at %0t", message, $time);
+  endtask
+
+  function automatic int total_errors();
+    return errors + u_memory.errors + u_ring.errors + u_sink0.errors + u_sink1.errors
+           + u_sink2.errors + u_sink3.errors;
+  endfunction
+
+  // Stop early on a pile of errors or on the watchdog
+  initial begin
+    #2;
+    forever begin
+      @(posedge clk);
+      if (total_errors() > max_errors) begin
+        $display("BENCH FAIL: %0d errors, stopping", total_errors());
+        $finish;
+      end
+      if (cycle > watchdog_cycles) begin
+        $display("BENCH FAIL: watchdog after %0d cycles", cycle);
+        report_state();
+        $finish;
+      end
+    end
+  end
+
+  task automatic report_state();
+    $display("lane samples %0d %0d %0d %0d, AXI reads %0d, beats %0d, pending %0d, ring outstanding %0d",
+             u_sink0.index, u_sink1.index, u_sink2.index, u_sink3.index, u_memory.reads, u_memory.beats,
+             u_memory.pending_count, u_ring.outstanding);
+  endtask
+
+  function automatic logic [31:0] frame_field(input int frame, input int field);
+    return frame_words[frame * FRAME_WORDS + field];
+  endfunction
+
+  function automatic int lane_index(input int lane);
+    case (lane)
+      0: return u_sink0.index;
+      1: return u_sink1.index;
+      2: return u_sink2.index;
+      default: return u_sink3.index;
+    endcase
+  endfunction
+
+  function automatic bit frame_done(input int frame);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane_index(lane) < frame_end[frame][lane]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_ring_cycles(input int count);
+    repeat (count) @(posedge ring_clk);
+  endtask
+
+  // Load the run's case files
+  task automatic load_case();
+    int position;
+    case_folder = {"tests/cases/", test_name, "/"};
+    $readmemh({case_folder, "run.hex"}, run_words);
+    $readmemh({case_folder, "frames.hex"}, frame_words);
+    $readmemh({case_folder, "keyframes.hex"}, keyframe_words);
+    $readmemh({case_folder, "coef.hex"}, coef_words);
+    u_sink0.load({case_folder, "lane0.hex"});
+    u_sink1.load({case_folder, "lane1.hex"});
+    u_sink2.load({case_folder, "lane2.hex"});
+    u_sink3.load({case_folder, "lane3.hex"});
+    frame_count = int'(run_words[0]);
+    lead = int'(run_words[1]);
+    if (^run_words[0] === 1'bx || frame_count < 1 || frame_count > MAX_FRAMES) begin
+      fail({"cannot read the case in ", case_folder});
+      finish_run();
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      position = 0;
+      for (int frame = 0; frame < frame_count; frame++) begin
+        frame_start[frame][lane] = position;
+        position += int'(frame_field(frame, FIELD_CHECKED + lane));
+        frame_end[frame][lane] = position;
+      end
+    end
+    $display("case %s: %0d frames, LEAD %0d, %0d samples per lane", test_name, frame_count, lead,
+             frame_end[frame_count - 1][0]);
+  endtask
+
+  // Sinks
+  task automatic expect_frames(input int first, input int last);
+    u_sink0.expect_range(frame_start[first][0], frame_end[last][0]);
+    u_sink1.expect_range(frame_start[first][1], frame_end[last][1]);
+    u_sink2.expect_range(frame_start[first][2], frame_end[last][2]);
+    u_sink3.expect_range(frame_start[first][3], frame_end[last][3]);
+  endtask
+
+  task automatic sinks_enable(input bit enable, input bit idle);
+    u_sink0.enabled = enable;
+    u_sink1.enabled = enable;
+    u_sink2.enabled = enable;
+    u_sink3.enabled = enable;
+    u_sink0.expect_idle = idle;
+    u_sink1.expect_idle = idle;
+    u_sink2.expect_idle = idle;
+    u_sink3.expect_idle = idle;
+  endtask
+
+  // Flag any sample until the next frame is expected
+  task automatic sinks_expect_nothing();
+    u_sink0.expect_range(0, 0);
+    u_sink1.expect_range(0, 0);
+    u_sink2.expect_range(0, 0);
+    u_sink3.expect_range(0, 0);
+    sinks_enable(1, 0);
+  endtask
+
+  task automatic sinks_ready(input int percent, input int period);
+    u_sink0.ready_percent = percent;
+    u_sink1.ready_percent = percent;
+    u_sink2.ready_percent = percent;
+    u_sink3.ready_percent = percent;
+    u_sink0.ready_period = period;
+    u_sink1.ready_period = period;
+    u_sink2.ready_period = period;
+    u_sink3.ready_period = period;
+  endtask
+
+  // Resets
+  task automatic note_reset();
+    tiles_at_reset = u_memory.tiles;
+    error_beats_at_reset = u_memory.error_beats;
+    stale_beats_at_reset = u_memory.stale_beats;
+    slot_count = 0;
+    for (int parity = 0; parity < 2; parity++) begin
+      if (copy_buffer[parity] >= 0) begin
+        u_memory.retire_buffer(copy_buffer[parity]);
+      end
+      copy_buffer[parity] = -1;
+    end
+  endtask
+
+  task automatic main_reset(input int low_cycles);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 0;
+    sinks_enable(0, 0);
+    note_reset();
+    for (int i = 0; i < low_cycles; i++) begin
+      @(posedge clk);
+
+      // Judge the sample ports once the reset has reached them
+      if (i == 20) begin
+        sinks_enable(0, 1);
+      end
+    end
+    #(period_ns * 0.3);
+    rst_n = 1;
+    sinks_expect_nothing();
+  endtask
+
+  // Drive ring_rst_n from ring_clk, low while cycles remain
+  always @(posedge ring_clk) begin
+    if (ring_reset_cycles > 0) begin
+      ring_rst_n <= 0;
+      ring_reset_cycles--;
+    end else begin
+      ring_rst_n <= 1;
+    end
+  end
+
+  // Return once the ring node will sample ring_rst_n high at the next edge
+  task automatic wait_ring_release();
+    do begin
+      @(posedge ring_clk);
+      #0.1;
+    end while (ring_rst_n !== 1'b1);
+  endtask
+
+  // Hold ring_rst_n low for exactly low_cycles sampling edges
+  task automatic ring_reset(input int low_cycles);
+    @(posedge ring_clk);
+    #0.1;
+    ring_reset_cycles = low_cycles;
+    wait_ring_release();
+  endtask
+
+  task automatic initial_reset();
+    rst_n = 1;
+    #0.2;
+    rst_n = 0;
+    note_reset();
+    wait_cycles(100);
+    #(period_ns * 0.3);
+    rst_n = 1;
+    sinks_expect_nothing();
+    wait_cycles(20);
+  endtask
+
+  // Wait until the ring node sees the main domain out of reset
+  task automatic wait_node_ready();
+    logic [1:0] kind;
+    logic [31:0] data;
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      u_ring.access(KIND_READ, REG_ID, 32'd0, kind, data);
+      if (kind == KIND_OK) begin
+        if (data !== ID_VALUE) begin
+          fail($sformatf("ID reads %h", data));
+        end
+        return;
+      end
+      if (!(kind == KIND_ERROR && data == STATUS_RESET)) begin
+        fail($sformatf("ID read after reset answered %0d with %h", kind, data));
+        return;
+      end
+      wait_ring_cycles(2);
+    end
+    fail("ring node still reports the main reset");
+  endtask
+
+  // Registers after a reset, coefficients and LEAD
+  task automatic configure();
+    logic [1:0] kind;
+    logic [31:0] data;
+    logic [15:0] unmapped [4] = '{16'h000A, 16'h0016, 16'h001F, 16'h0777};
+    $display("configure at cycle %0d", cycle);
+    wait_node_ready();
+    u_ring.read_check(REG_LEAD, 32'd4, "LEAD after reset");
+    u_ring.read_check(REG_CTRL, 32'd0, "CTRL after reset");
+    u_ring.read_check(REG_KF_CREDIT, 32'd128, "KF_CREDIT after reset");
+    u_ring.read_check(REG_KF_WRITE_SLOT, 32'd0, "KF_WRITE_SLOT after reset");
+
+    // Check addresses with no register
+    foreach (unmapped[i]) begin
+      u_ring.access(KIND_READ, unmapped[i], 32'd0, kind, data);
+      if (kind != KIND_ERROR || data != STATUS_NO_REGISTER) begin
+        fail($sformatf("read of unmapped %h answered %0d with %h", unmapped[i], kind, data));
+      end
+    end
+
+    // Pass packets for another node
+    u_ring.send_foreign(KIND_WRITE);
+    u_ring.send_foreign(KIND_READ);
+
+    for (int phase = 0; phase < 32; phase++) begin
+      u_ring.write(REG_COEF + 16'(phase), coef_words[phase]);
+    end
+    u_ring.write(REG_LEAD, 32'(lead));
+    u_ring.drain();
+    u_ring.read_check(REG_LEAD, 32'(lead), "LEAD");
+  endtask
+
+  // Frame registers of the frame's parity
+  task automatic program_frame(input int frame);
+    logic [15:0] base;
+    logic [31:0] luma_high;
+    logic [31:0] chroma_high;
+    int buffer_id;
+    luma_high = frame_field(frame, FIELD_LUMA_HI);
+    chroma_high = frame_field(frame, FIELD_CHROMA_HI);
+    base = REG_FRAME + 16'(8 * frame_field(frame, FIELD_PARITY));
+    buffer_id = int'(frame_field(frame, FIELD_BUFFER));
+
+    // Retire the buffer that this register copy served before
+    if (copy_buffer[frame_field(frame, FIELD_PARITY)] >= 0) begin
+      u_memory.retire_buffer(copy_buffer[frame_field(frame, FIELD_PARITY)]);
+    end
+    copy_buffer[frame_field(frame, FIELD_PARITY)] = buffer_id;
+
+    // Open the new buffer before its registers can be used
+    u_memory.add_buffer(buffer_id, {luma_high[7:0], frame_field(frame, FIELD_LUMA_LO)},
+                        {chroma_high[7:0], frame_field(frame, FIELD_CHROMA_LO)}, int'(frame_field(frame, FIELD_STRIDE)),
+                        int'(frame_field(frame, FIELD_ROW_BYTES)), int'(frame_field(frame, FIELD_ROWS)));
+    if (paced) begin
+      u_memory.rows_written[buffer_id] = 0;
+      fork
+        source_writer(buffer_id, int'(frame_field(frame, FIELD_ROWS)));
+      join_none
+    end
+
+    u_ring.write(base + 16'd0, frame_field(frame, FIELD_LUMA_LO));
+    u_ring.write(base + 16'd1, frame_field(frame, FIELD_LUMA_HI));
+    u_ring.write(base + 16'd2, frame_field(frame, FIELD_CHROMA_LO));
+    u_ring.write(base + 16'd3, frame_field(frame, FIELD_CHROMA_HI));
+    u_ring.write(base + 16'd4, frame_field(frame, FIELD_STRIDE));
+    u_ring.write(base + 16'd5, frame_field(frame, FIELD_GEOMETRY));
+    u_ring.drain();
+    u_ring.read_check(base + 16'd1, frame_field(frame, FIELD_LUMA_HI), "LUMA_BASE_HI");
+    u_ring.read_check(base + 16'd4, frame_field(frame, FIELD_STRIDE), "STRIDE");
+    u_ring.read_check(base + 16'd5, frame_field(frame, FIELD_GEOMETRY), "GEOMETRY");
+    $display("frame %0d: parity %0d, buffer %0d, geometry %h at cycle %0d", frame,
+             frame_field(frame, FIELD_PARITY), buffer_id, frame_field(frame, FIELD_GEOMETRY), cycle);
+  endtask
+
+  // Write source rows at sensor pace
+  task automatic source_writer(input int buffer_id, input int rows);
+    while (u_memory.rows_written[buffer_id] < rows) begin
+      wait_cycles(row_cycles);
+      u_memory.rows_written[buffer_id]++;
+    end
+  endtask
+
+  // Write the frame's keyframes as credit allows
+  task automatic write_keyframes(input int frame);
+    int count;
+    int first;
+    int bands;
+    int buffer_id;
+    logic [31:0] credit;
+    count = int'(frame_field(frame, FIELD_KEYFRAMES));
+    first = int'(frame_field(frame, FIELD_FIRST_KEYFRAME));
+    bands = int'(frame_field(frame, FIELD_GEOMETRY) >> 8);
+    buffer_id = int'(frame_field(frame, FIELD_BUFFER));
+    for (int k = 0; k < count; k++) begin
+      // Keyframe k follows source row 32k, the last one the whole frame
+      if (paced) begin
+        while (u_memory.rows_written[buffer_id] < (k == bands ? 32 * bands : 32 * k)) begin
+          wait_cycles(8);
+        end
+      end
+      credit = 0;
+      while (credit == 0) begin
+        u_ring.read(REG_KF_CREDIT, credit);
+        if (credit > 128) begin
+          fail($sformatf("KF_CREDIT reads %0d", credit));
+        end
+        if (credit == 0) begin
+          wait_ring_cycles(20);
+        end
+      end
+      u_ring.read_check(REG_KF_WRITE_SLOT, 32'(slot_count % 128), "KF_WRITE_SLOT");
+      for (int word = 0; word < 8; word++) begin
+        u_ring.write(REG_KEYFRAME + 16'(8 * (slot_count % 128) + word), keyframe_words[8 * (first + k) + word]);
+      end
+      slot_count++;
+    end
+    u_ring.drain();
+    $display("frame %0d: %0d keyframes written at cycle %0d", frame, count, cycle);
+  endtask
+
+  // Program frames first to last as firmware would
+  task automatic firmware(input int first, input int last);
+    for (int frame = first; frame <= last; frame++) begin
+      // Reuse a register copy only once its previous frame has left every lane
+      for (int earlier = frame - 1; earlier >= first; earlier--) begin
+        if (frame_field(earlier, FIELD_PARITY) == frame_field(frame, FIELD_PARITY)) begin
+          while (!frame_done(earlier)) begin
+            wait_cycles(50);
+          end
+          break;
+        end
+      end
+      program_frame(frame);
+      write_keyframes(frame);
+    end
+  endtask
+
+  task automatic wait_frames(input int first, input int last);
+    for (int frame = first; frame <= last; frame++) begin
+      while (!frame_done(frame)) begin
+        wait_cycles(50);
+      end
+      $display("frame %0d: every lane done at cycle %0d", frame, cycle);
+    end
+  endtask
+
+  task automatic play(input int first, input int last);
+    expect_frames(first, last);
+    fork
+      firmware(first, last);
+      wait_frames(first, last);
+    join
+  endtask
+
+  task automatic start_walk();
+    u_ring.write(REG_CTRL, 32'd1);
+    u_ring.drain();
+    u_ring.read_check(REG_CTRL, 32'd1, "CTRL");
+  endtask
+
+  // Wait for AXI to go quiet, then check counters against the memory
+  task automatic final_checks();
+    logic [31:0] data;
+    while (u_memory.pending_count != 0 || cycle - u_memory.last_request_cycle < 1000) begin
+      wait_cycles(100);
+    end
+    u_ring.read_check(REG_FETCH_COUNT, 32'(u_memory.tiles - tiles_at_reset), "FETCH_COUNT");
+    u_ring.read(REG_DEMAND_COUNT, data);
+    if (data > 32'(u_memory.tiles - tiles_at_reset)) begin
+      fail($sformatf("DEMAND_COUNT %0d above the tiles fetched", data));
+    end
+    $display("tiles fetched %0d, demand %0d, fetched again within %0d cycles %0d",
+             u_memory.tiles - tiles_at_reset, data, u_memory.refetch_window, u_memory.refetches);
+    u_ring.read_check(REG_AXI_ERR_COUNT, 32'(u_memory.error_beats - error_beats_at_reset), "AXI_ERR_COUNT");
+    u_ring.read_check(REG_AXI_DROP_COUNT, 32'(u_memory.stale_beats - stale_beats_at_reset), "AXI_DROP_COUNT");
+    u_ring.read_check(REG_STATUS, 32'd0, "STATUS when idle");
+    u_ring.read_check(REG_KF_CREDIT, 32'd128, "KF_CREDIT when idle");
+  endtask
+
+  task automatic finish_run();
+    wait_cycles(10);
+    if (total_errors() == 0) begin
+      $display("run %s passed at cycle %0d", test_name, cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", total_errors());
+    end
+    $finish;
+  endtask
+
+  // Runs
+  task automatic run_workload();
+    int start_index [4];
+    int end_index [4];
+    longint window_start;
+    longint window_end;
+    longint samples;
+    logic [31:0] demand;
+    logic [31:0] fetched;
+    logic [31:0] status;
+    configure();
+    expect_frames(0, 0);
+    program_frame(0);
+    write_keyframes(0);
+    start_walk();
+
+    // Open the window once every lane has finished its first segment
+    while (u_sink0.index < 2048 || u_sink1.index < 2048 || u_sink2.index < 2048 || u_sink3.index < 2048) begin
+      @(posedge clk);
+    end
+    window_start = cycle;
+    for (int lane = 0; lane < 4; lane++) begin
+      start_index[lane] = lane_index(lane);
+    end
+    $display("window opens at cycle %0d", window_start);
+
+    // Close it when the first lane reaches its last checked sample
+    while (u_sink0.index < frame_end[0][0] && u_sink1.index < frame_end[0][1]
+           && u_sink2.index < frame_end[0][2] && u_sink3.index < frame_end[0][3]) begin
+      @(posedge clk);
+      if (cycle % 10000 == 0) begin
+        $display("cycle %0d: lane samples %0d %0d %0d %0d", cycle, u_sink0.index, u_sink1.index,
+                 u_sink2.index, u_sink3.index);
+      end
+    end
+    window_end = cycle;
+    samples = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      end_index[lane] = lane_index(lane);
+      samples += longint'(end_index[lane]) - longint'(start_index[lane]);
+    end
+    $display("window closes at cycle %0d with %0d samples", window_end, samples);
+    $display("FIGURE samples_per_kcycle %0d", samples * 1000 / (window_end - window_start));
+    $display("FIGURE window_start_ns %0d", longint'(real'(window_start) * period_ns));
+    $display("FIGURE window_end_ns %0d", longint'(real'(window_end) * period_ns));
+    sinks_enable(0, 0);
+    u_ring.read(REG_DEMAND_COUNT, demand);
+    u_ring.read(REG_FETCH_COUNT, fetched);
+    $display("FIGURE demand_misses %0d", demand);
+    $display("FIGURE tiles_fetched %0d", fetched);
+
+    // Mid-band, every lane is busy and no keyframe slot is free again yet
+    u_ring.read(REG_STATUS, status);
+    if (status[3:0] != 4'hF) begin
+      fail($sformatf("STATUS reads %h in mid-band", status));
+    end
+    u_ring.read_check(REG_KF_CREDIT, 32'(128 - int'(frame_field(0, FIELD_KEYFRAMES))), "KF_CREDIT in mid-band");
+    $display("tiles seen on AXI %0d, fetched again within %0d cycles %0d", u_memory.tiles,
+             u_memory.refetch_window, u_memory.refetches);
+  endtask
+
+  task automatic run_frames(input int first, input int last);
+    start_walk();
+    play(first, last);
+    final_checks();
+  endtask
+
+  // Main reset in mid-traffic, with a ring access in it and just after it
+  task automatic reset_mid_traffic(input int frame);
+    logic [1:0] kind;
+    logic [31:0] data;
+    int tag;
+    bit lost;
+    while (u_sink0.index < frame_start[frame][0] + 1500 || u_memory.pending_count < 4) begin
+      @(posedge clk);
+    end
+    $display("main reset with %0d beats outstanding at cycle %0d", u_memory.pending_count, cycle);
+    fork
+      main_reset(RESET_CYCLES);
+      begin
+        wait_cycles(40);
+        u_ring.access(KIND_READ, REG_ID, 32'd0, kind, data);
+        if (kind != KIND_ERROR || data != STATUS_RESET) begin
+          fail($sformatf("read during the main reset answered %0d with %h", kind, data));
+        end
+      end
+    join
+
+    // Access in the first ring cycle after the release
+    u_ring.send(KIND_READ, REG_ID, 32'd0, tag);
+    u_ring.wait_response(tag, kind, data, lost);
+    if (lost || (!(kind == KIND_OK && data == ID_VALUE) && !(kind == KIND_ERROR && data == STATUS_RESET))) begin
+      fail($sformatf("read just after the main reset answered %0d with %h", kind, data));
+    end
+    wait_stale_beats();
+  endtask
+
+  // Let the memory return every beat it kept over the reset
+  task automatic wait_stale_beats();
+    int waited;
+    waited = 0;
+    while (u_memory.stale_pending != 0) begin
+      wait_cycles(20);
+      waited += 20;
+      if (waited > 5000) begin
+        fail($sformatf("%0d kept beats never taken after the reset", u_memory.stale_pending));
+        return;
+      end
+    end
+    wait_cycles(20);
+    $display("%0d kept beats returned after the reset at cycle %0d",
+             u_memory.stale_beats - stale_beats_at_reset, cycle);
+  endtask
+
+  // Sweep the main reset over a register write and a read crossing the clocks
+  task automatic reset_sweep(input int steps);
+    logic [1:0] kind;
+    logic [31:0] data;
+    logic [31:0] value;
+    string access_name;
+    int answered_ok;
+    answered_ok = 0;
+    for (int offset = 0; offset < steps; offset++) begin
+      for (int is_read = 0; is_read < 2; is_read++) begin
+        access_name = (is_read == 1) ? "read of ID" : "write of LEAD";
+        value = 32'(1 + offset % 15);
+        if (value == 32'd4) begin
+          value = 32'd9;
+        end
+        fork
+          if (is_read == 1) begin
+            u_ring.access(KIND_READ, REG_ID, 32'd0, kind, data);
+          end else begin
+            u_ring.access(KIND_WRITE, REG_LEAD, value, kind, data);
+          end
+          begin
+            @(u_ring.sent);
+            wait_cycles(offset);
+            main_reset(RESET_CYCLES);
+          end
+        join
+        if (kind == KIND_OK && data == (is_read == 1 ? ID_VALUE : 32'd0)) begin
+          answered_ok++;
+        end else if (!(kind == KIND_ERROR && data == STATUS_RESET)) begin
+          fail($sformatf("%s with the reset %0d cycles after it answered %0d with %h",
+                         access_name, offset, kind, data));
+        end
+        wait_node_ready();
+        u_ring.read(REG_LEAD, data);
+        if (data != 32'd4 && data != value) begin
+          fail($sformatf("LEAD reads %0d after the reset at offset %0d", data, offset));
+        end
+      end
+    end
+    $display("reset swept over %0d cycles of the handshake, %0d of %0d accesses answered OK", steps,
+             answered_ok, 2 * steps);
+    note_reset();
+  endtask
+
+  task automatic run_main_reset();
+    configure();
+    expect_frames(0, 0);
+    program_frame(0);
+    write_keyframes(0);
+    start_walk();
+    reset_mid_traffic(0);
+    u_ring.read_check(REG_AXI_DROP_COUNT, 32'(u_memory.stale_beats - stale_beats_at_reset), "AXI_DROP_COUNT");
+
+    // Run a whole frame after the reset
+    configure();
+    run_frames(1, 1);
+
+    // Sweep, then run one more frame
+    u_ring.allow_reset_status = 1;
+    reset_sweep(90);
+    u_ring.allow_reset_status = 0;
+    configure();
+    run_frames(2, 2);
+  endtask
+
+  task automatic run_ring_reset();
+    logic [1:0] kind;
+    logic [31:0] data;
+    int tag;
+    bit lost;
+    int busy_count;
+    configure();
+    expect_frames(0, 1);
+    program_frame(0);
+    write_keyframes(0);
+    start_walk();
+    while (u_sink0.index < 1000) begin
+      @(posedge clk);
+    end
+
+    // Reset the ring with reads in flight
+    $display("ring reset at cycle %0d", cycle);
+    for (int i = 0; i < 4; i++) begin
+      u_ring.send(KIND_READ, REG_STATUS, 32'd0, tag);
+    end
+    wait_ring_cycles(2);
+    ring_reset(RING_RESET_CYCLES);
+
+    // A packet in the first ring cycle after the release must be taken
+    u_ring.send(KIND_READ, REG_ID, 32'd0, tag);
+    u_ring.wait_response(tag, kind, data, lost);
+    if (lost || kind != KIND_OK || data != ID_VALUE) begin
+      fail($sformatf("read just after the ring reset answered %0d with %h", kind, data));
+    end
+    u_ring.read_check(REG_CTRL, 32'd1, "CTRL after the ring reset");
+    u_ring.read_check(REG_LEAD, 32'(lead), "LEAD after the ring reset");
+
+    // The walk goes on; the next frame follows
+    fork
+      wait_frames(0, 1);
+      firmware(1, 1);
+    join
+
+    // Fill the request queue so that some requests are answered BUSY
+    wait_cycles(200);
+    u_ring.max_outstanding = 64;
+    busy_count = u_ring.busy_responses;
+    for (int i = 0; i < 16; i++) begin
+      u_ring.send(KIND_READ, REG_ID, 32'd0, tag);
+    end
+    u_ring.drain();
+    u_ring.max_outstanding = 4;
+    $display("burst of 16 reads: %0d answered BUSY", u_ring.busy_responses - busy_count);
+    if (u_ring.busy_responses == busy_count) begin
+      fail("no BUSY response to a burst of 16 requests");
+    end
+    final_checks();
+  endtask
+
+  task automatic run_both_resets();
+    // Both resets at their minimum from the start
+    configure();
+    run_frames(0, 0);
+
+    // Both again in mid-traffic
+    expect_frames(1, 1);
+    program_frame(1);
+    write_keyframes(1);
+    start_walk();
+    while (u_sink0.index < frame_start[1][0] + 800 || u_memory.pending_count < 4) begin
+      @(posedge clk);
+    end
+    $display("both resets at cycle %0d", cycle);
+    both_resets(0);
+    wait_stale_beats();
+    configure();
+    run_frames(2, 2);
+  endtask
+
+  // Both resets at their minimum, with a packet just after the ring reset
+  task automatic both_resets(input bit from_start);
+    logic [1:0] kind;
+    logic [31:0] data;
+    int tag;
+    bit lost;
+    fork
+      begin
+        if (from_start) begin
+          #0.2;
+          rst_n = 0;
+          note_reset();
+          wait_cycles(RESET_CYCLES);
+          #(period_ns * 0.3);
+          rst_n = 1;
+          sinks_expect_nothing();
+        end else begin
+          main_reset(RESET_CYCLES);
+        end
+      end
+      begin
+        if (from_start) begin
+          wait_ring_release();
+        end else begin
+          ring_reset(RING_RESET_CYCLES);
+        end
+        u_ring.send(KIND_READ, REG_ID, 32'd0, tag);
+        u_ring.wait_response(tag, kind, data, lost);
+        if (lost || kind != KIND_ERROR || data != STATUS_RESET) begin
+          fail($sformatf("read after the ring reset, in the main reset, answered %0d with %h", kind, data));
+        end
+      end
+    join
+  endtask
+
+  task automatic run_axi_corners();
+    configure();
+    u_memory.stream_mode = 1;
+    u_memory.latency_min = 200;
+    u_memory.latency_max = 250;
+    start_walk();
+    play(0, 0);
+    $display("RVALID held high for up to %0d cycles", u_memory.longest_rvalid_run);
+    if (u_memory.longest_rvalid_run < 32) begin
+      fail("RVALID never stayed high for two tiles");
+    end
+    u_memory.stream_mode = 0;
+    u_memory.error_every = 5;
+    u_memory.latency_min = 200;
+    u_memory.latency_max = 400;
+    play(1, 1);
+    final_checks();
+    $display("%0d beats answered with an error response", u_memory.error_beats);
+  endtask
+
+  // Test selection
+  initial begin
+    scan_en = 0;
+    scan_mode = 0;
+    scan_in = '0;
+    rst_n = 1;
+    ring_rst_n = 0;
+    ring_reset_cycles = 3;
+    u_sink0.lane = 0;
+    u_sink1.lane = 1;
+    u_sink2.lane = 2;
+    u_sink3.lane = 3;
+    $timeformat(-9, 1, " ns", 0);
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("max_errors=%d", max_errors)) begin
+      max_errors = 10;
+    end
+    case (test_name)
+      "workload": begin
+        ring_offset_ns = 3.3;
+        watchdog_cycles = 400000;
+      end
+      "offsets": ring_offset_ns = 4.1;
+      "edges": ring_offset_ns = 1.7;
+      "frames": begin
+        ring_offset_ns = 6.2;
+        watchdog_cycles = 300000;
+      end
+      "pacing": ring_offset_ns = 2.9;
+      "main_reset": ring_offset_ns = 7.45;
+      "ring_reset": ring_offset_ns = 0.55;
+      "both_resets": ring_offset_ns = 8.85;
+      "backpressure": ring_offset_ns = 5.05;
+      "axi_corners": ring_offset_ns = 3.75;
+      default: begin
+        $display("BENCH FAIL: unknown test %s", test_name);
+        $finish;
+      end
+    endcase
+    if (test_name == "both_resets") begin
+      ring_reset_cycles = RING_RESET_CYCLES - 1;
+    end
+    $display("run %s: clk %0.3f ns, ring_clk 10 ns from %0.2f ns", test_name, period_ns, ring_offset_ns + 1.0);
+    load_case();
+
+    if (test_name == "both_resets") begin
+      both_resets(1);
+      wait_cycles(20);
+    end else begin
+      initial_reset();
+    end
+
+    case (test_name)
+      "workload": run_workload();
+      "offsets": begin
+        u_memory.refetch_window = 2800;
+        configure();
+        run_frames(0, frame_count - 1);
+      end
+      "edges": begin
+        u_memory.arready_percent = 80;
+        configure();
+        run_frames(0, frame_count - 1);
+      end
+      "frames": begin
+        u_sink3.ready_period = 3;
+        configure();
+        run_frames(0, frame_count - 1);
+      end
+      "pacing": begin
+        paced = 1;
+        configure();
+        run_frames(0, frame_count - 1);
+      end
+      "main_reset": run_main_reset();
+      "ring_reset": run_ring_reset();
+      "both_resets": run_both_resets();
+      "backpressure": begin
+        sinks_ready(45, 1);
+        u_memory.arready_percent = 60;
+        configure();
+        run_frames(0, frame_count - 1);
+      end
+      "axi_corners": run_axi_corners();
+      default: ;
+    endcase
+    finish_run();
+  end
+
+endmodule
