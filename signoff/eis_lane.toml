@@ -1,0 +1,33 @@
+# Grassquit-EIS lane partition
+include = "signoff/eis_lane.limits.toml"
+design = "designs/eis_lane.json"
+
+[files]
+synth = "build/eis_lane/synth/eis_lane.v"
+def = "build/eis_lane/final/eis_lane.def"
+gds = "build/eis_lane/final/eis_lane.gds"
+
+# Tile-cache banks
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+# Fill staging buffer, only for the top bench that tests the lane in place
+[[macro]]
+name = "fakeram7_256x256"
+model = ["rtl/macros/fakeram7_256x256.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/eis_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eis_lane.sdc"]
+
+# Scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched by location after global placement"
