@@ -1,0 +1,56 @@
+# Synthesis with gatesyn
+
+set top $::env(DESIGN_NAME)
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set_thread_count $::env(NUM_CORES)
+
+# Read the slow-corner libraries
+# The first file sets the units, so a cell library comes before the macros.
+foreach lib $::env(SYNTH_LIB_FILES) {
+  read_liberty $lib
+}
+foreach lib $::env(SYNTH_MACRO_LIBS) {
+  read_liberty $lib
+}
+read_lef -tech $::env(TECH_LEF)
+foreach lef $::env(SYNTH_LEF_FILES) {
+  read_lef $lef
+}
+
+# Bar cells
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Keep registers as written
+# The sign-off RTL check pairs registers by name, so none is joined, dropped or inverted.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Keep the units apart for counting
+# Logic still crosses the borders, so the kept modules cost no timing.
+set_keep_hierarchy -all -across
+
+# Read the design
+set blackboxes {}
+foreach module $::env(SYNTH_BLACKBOXES) {
+  lappend blackboxes -blackbox $module
+}
+read_rtl -top $top {*}$blackboxes {*}$::env(SYNTH_RTL_FILES)
+read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
+
+# Price leakage so that SLVT is taken only where a path needs it
+set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
+
+# Build
+synthesize -effort $::env(SYNTH_EFFORT)
+
+# Report
+report_results
+report_results > $reports/synth_results.txt
+report_cell_usage > $reports/synth_cells.txt
+report_estimate -path_count 4 > $reports/synth_estimate.txt
+report_checks -path_count 20 > $reports/synth_paths.txt
+
+# Write the flat netlist with module paths in the cell names
+write_netlist -flat -paths $results/1_2_yosys.v

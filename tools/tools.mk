@@ -1,0 +1,20 @@
+# Tool commands and options
+
+# Threads for every run, pinned so that runs repeat
+THREADS ?= 4
+
+# Synthesis
+GATESYN ?= gatesyn
+SYNTH_EFFORT ?= medium
+SYNTH_LEAK_PRICE ?= 0.04
+SYNTH_CMD = $(GATESYN) $(CURDIR)/tools/synth.tcl
+
+# Place and route, through the stock flow
+LAYPNR ?= laypnr
+LAYPNR_EXE := $(shell command -v $(LAYPNR))
+LAYOUT_CMD = $(LAYPNR_EXE) -threads $(THREADS) -no_splash -exit
+ORFS_TOOL_ARGS = OPENROAD_EXE=$(LAYPNR_EXE) NUM_CORES=$(THREADS)
+
+# Simulation and equivalence
+POPPY ?= poppy
+EQCHECK ?= eqcheck
