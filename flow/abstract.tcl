@@ -1,0 +1,21 @@
+# Partition views at one corner
+
+# Read the placed partition with this corner's libraries
+foreach lib $::env(CORNER_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(DESIGN_ODB)
+
+# Constrain it without drivers, so that the top counts its own
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# Leave the source latency out of the model
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name $::env(VIEW_NAME) -cell_name $::env(DESIGN_NAME) $::env(LIB_FILE)
+
+# Write the abstract once, with the slow corner
+if {[info exists ::env(LEF_FILE)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(LEF_FILE)
+}

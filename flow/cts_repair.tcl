@@ -1,0 +1,15 @@
+# Repair after the clock tree
+
+# Read the constraints again with the tree built
+# The port budgets then count from the registers' mean clock arrival, through a reference pin.
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup and hold, then legalize
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,51 @@
+# Lane bank placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_lx [expr {[$core xMin] / double($dbu)}]
+set core_ux [expr {[$core xMax] / double($dbu)}]
+set core_uy [expr {[$core yMax] / double($dbu)}]
+
+# Find the banks and order them by bank number
+# A bank's number is the last index in its name: 2 * row bank + column parity.
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
+    continue
+  }
+  if {![regexp {(\d+)\D*$} [$inst getName] -> number]} {
+    utl::error FLW 901 "Bank [$inst getName] has no number in its name."
+  }
+  lappend banks [list $number $inst]
+}
+if {[llength $banks] != 8} {
+  utl::error FLW 902 "Found [llength $banks] banks, expected 8."
+}
+set banks [lsort -integer -index 0 $banks]
+
+set master [[lindex $banks 0 1] getMaster]
+set bank_width [expr {[$master getWidth] / double($dbu)}]
+set bank_height [expr {[$master getHeight] / double($dbu)}]
+
+# Columns from west to east, one row bank each
+# Pins sit on the macro's west edge, so the outer column of each side is mirrored
+# and faces the inner one across a shared channel.
+set channel 10.0
+set columns [list \
+  [list $core_lx MY] \
+  [list [expr {$core_lx + $bank_width + $channel}] R0] \
+  [list [expr {$core_ux - 2 * $bank_width - $channel}] MY] \
+  [list [expr {$core_ux - $bank_width}] R0]]
+
+# Stack the two parity banks of a row bank at the north edge
+# The filter strip stays free along the south edge.
+foreach entry $banks {
+  lassign $entry number inst
+  set row_bank [expr {$number / 2}]
+  set parity [expr {$number % 2}]
+  lassign [lindex $columns $row_bank] x orientation
+  set y [expr {$core_uy - (2 - $parity) * $bank_height}]
+  puts "Bank $number: [$inst getName] at [format %.3f $x] [format %.3f $y] $orientation"
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+}

@@ -1,0 +1,58 @@
+# Top-level layout settings
+
+export DESIGN_NAME = grassquit_eis
+export DESIGN_NICKNAME = grassquit_eis
+export PLATFORM = asap7
+
+# Netlist and constraints from synthesis
+export SDC_FILE = $(RESULTS_DIR)/1_2_yosys.sdc
+
+# Libraries at the slow corner, with the memories and the placed lane
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+export LANE_VIEWS = $(WORK_HOME)/../eis_lane/views
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+  $(LANE_VIEWS)/eis_lane.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+  $(LANE_VIEWS)/eis_lane_slow.lib
+
+# Outline from the synthesized area and the lane's size
+include $(RESULTS_DIR)/outline.mk
+
+# Floorplan
+export FLOORPLAN_DIR = $(PROJECT_ROOT)/flow/top
+export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/dont_use.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACE_HALO = 1.0 1.0
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export PDN_TCL = $(FLOORPLAN_DIR)/pdn.tcl
+
+# Routing layers: M7 runs north-south over the lanes, M8 and M9 carry power
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Pins
+export PRE_IO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Placement
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export SCAN_CHAINS = 16
+export SCAN_CHAIN_FIRST = 32
+
+# Repair
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/dont_use.tcl
+export TNS_END_PERCENT = 100
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 20
+
+# Clock tree
+# The stock repair after the tree is skipped; the hook repairs with the port budgets counted from the tree.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_setup.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_repair.tcl
+export PROJECT_SDC = $(PROJECT_ROOT)/constraints/grassquit_eis.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
