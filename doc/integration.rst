@@ -82,9 +82,9 @@ func              0            0              ``clk`` 1.0 GHz, ``ring_clk`` 100 
 shift             1            1              both 100 MHz
 ================  ===========  =============  ===================================
 
-Tie ``scan_en`` and ``scan_mode`` low in functional use. The block has 40
+Tie ``scan_en`` and ``scan_mode`` low in functional use. The block has 48
 chains of at most 1,000 flops on ``scan_in`` and ``scan_out``. Chains 0 to 31
-are the lanes' (8L to 8L+7 for lane L), 32 to 38 the top's main domain and 39
+are the lanes' (8L to 8L+7 for lane L), 32 to 46 the top's main domain and 47
 its ring domain, which shifts on ``ring_clk``. In shift mode the reset
 synchronizers are bypassed, so the tester drives ``rst_n`` and ``ring_rst_n``
 directly.

@@ -44,9 +44,9 @@ port                        dir    width  function
 ``ring_out_data``           out    64
 ``scan_en``                 in     1
 ``scan_mode``               in     1
-``scan_in``                 in     40     chains 8L to 8L+7: lane L; 32 to 38 top main;
-                                          39 top ring domain
-``scan_out``                out    40
+``scan_in``                 in     48     chains 8L to 8L+7: lane L; 32 to 46 top main;
+                                          47 top ring domain
+``scan_out``                out    48
 ==========================  =====  =====  ====================================
 
 Every input and output of the AXI port and the sample streams is registered

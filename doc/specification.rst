@@ -570,8 +570,8 @@ level                    chains      ports         flops at most
 =======================  ==========  ============  ========================
 each lane                8           ``scan_in``   8,000
                                      [8L+7:8L]
-top, main domain         7           32 to 38      7,000
-top, ring domain         1           39            1,000
+top, main domain         15          32 to 46      15,000
+top, ring domain         1           47            1,000
 =======================  ==========  ============  ========================
 
 The lane's chains are stitched after placement, so its RTL ties ``scan_out``

@@ -78,8 +78,8 @@ module tb_grassquit_eis;
   logic [63:0]  ring_out_data;
   logic         scan_en;
   logic         scan_mode;
-  logic [39:0]  scan_in;
-  logic [39:0]  scan_out;
+  logic [47:0]  scan_in;
+  logic [47:0]  scan_out;
 
   grassquit_eis dut (
     .clk           (clk),

@@ -43,6 +43,6 @@ package eis_pkg;
 
   // Scan chains
   localparam int LANE_SCAN_CHAINS = 8;
-  localparam int TOP_SCAN_CHAINS = 40;
+  localparam int TOP_SCAN_CHAINS = 48;
 
 endpackage
