@@ -288,7 +288,10 @@ flag.
 
 * A coordinate in the tag stage looks up its up to four tiles. If all are
   present (valid or pending), it takes one lock on each of their lines, stamps
-  them with its segment number and moves on. The lock is released when its
+  them with its segment number and moves on. A line already stamped
+  ``cs + 1`` keeps that stamp, so a shared tile hinted for the next segment
+  stays protected while the current segment still reads it. The lock is
+  released when its
   bank read is issued. A coordinate held in the tag stage's result register or
   in the queue bypass is therefore counted too. Otherwise the coordinate
   allocates a victim line for the first missing tile, sends a demand fetch,
@@ -310,7 +313,9 @@ flag.
   absent or cannot advance. It takes the match ahead of the coordinate once it
   has waited ``HINT_WAIT`` (16) cycles. A hint that hits stamps its line with
   its segment number. A hint that misses and finds a free or dead victim
-  allocates it and sends a prefetch fetch.
+  allocates it and sends a prefetch fetch. A hint for segment ``cs + 2``
+  waits until the coordinate stream reaches ``cs + 1``, so that its stamp is
+  never judged dead on arrival.
 * A hint that finds no victim gives up the tag match, keeps its credit,
   restarts its wait count and tries again later. It never takes priority over
   the coordinate twice in a row without progress, because the coordinate's
@@ -348,6 +353,11 @@ Fill engine
   the head of that order that arrives in order goes straight to the fill bus.
   Any other beat is written into the staging buffer at {slot, row} and read
   from it later.
+* In the lane, words 0 and 1 of a fill row are written in the cycle after it
+  arrives, and words 2 and 3 are held in the 128-bit register and written
+  together with the next row's words 0 and 1 (which go to another row bank),
+  or at once after row 15. A tile therefore blocks window reads for 17 cycles
+  even when its rows arrive with gaps.
 * RREADY comes from a skid register, so that a beat accepted in the cycle in
   which a staging read takes the port still has a place to go.
 * An R beat whose slot has no read outstanding is dropped and counted. A beat
@@ -364,8 +374,13 @@ the filter's reach (-1, +2) and clamped to the plane. The prefetcher hints
 that rectangle one tile row at a time, top to bottom, and spreads the rows
 over the current segment's walk. The next segment's tile row t is hinted once
 the current walk's block top reaches tile row t of its own plane, and every
-row is hinted by the current segment's last row. A hint for a segment of band
-j+1 is sent only when band j+1 may start.
+row is hinted by the current segment's last row. Where the next segment lies
+in the other plane (at the change from luma to chroma and from one band's
+chroma to the next band's luma), the current walk's rows say nothing about
+its rows, so all of its rows are hinted at once. A segment whose walk begins
+before all of its hints were sent, such as a band's first segment, gets the
+rest at once, stamped for that segment. A hint for a segment of band j+1 is
+sent only when band j+1 may start.
 
 Hinting one tile row at a time keeps the cache within 32 lines. At identity a
 luma segment's windows touch 6 x 4 = 24 tiles and the next segment brings 16

@@ -90,6 +90,8 @@ module eis_fill_write
   end
 
   // Hold words 2 and 3
+  // They are written with the low half of the tile's next row, or at once after the last row.
+  // A row that arrives after a gap then blocks the window reads for one cycle, not two.
   logic                 hold_clk;
   logic                 hold_valid;
   logic [LINE_BITS-1:0] hold_line;
@@ -118,23 +120,23 @@ module eis_fill_write
       hold_valid <= 1'b0;
     end else begin
       stage_valid <= in_valid;
-      hold_valid <= stage_valid;
+      hold_valid <= stage_valid | (hold_valid & ~high_write);
     end
   end
 
   // Drive the bank write ports
-  assign fill_busy = in_valid | stage_valid;
+  assign fill_busy = in_valid | (stage_valid & stage_last);
   assign low_write = stage_valid;
   assign low_row_bank = stage_row[1:0];
   assign low_address = {stage_line, stage_row[3:2], 1'b0};
   assign low_data = stage_words[1:0];
-  assign high_write = hold_valid;
+  assign high_write = hold_valid & (stage_valid | hold_last);
   assign high_row_bank = hold_row[1:0];
   assign high_address = {hold_line, hold_row[3:2], 1'b1};
   assign high_data = hold_words;
 
   // Complete the line after its last half row
-  assign fill_done = hold_valid & hold_last;
+  assign fill_done = high_write & hold_last;
   assign fill_done_line = hold_line;
 
 endmodule

@@ -99,6 +99,7 @@ module eis_lane_cache
 
   // Take in hints
   logic                   hint_retire;
+  logic                   hint_queued;
   logic                   hint_present;
   logic [TILE_X_BITS-1:0] hint_head_x;
   logic [TILE_Y_BITS-1:0] hint_head_y;
@@ -117,13 +118,21 @@ module eis_lane_cache
     .hint_seg   (hint_seg),
     .hint_credit(hint_credit),
     .retire     (hint_retire),
-    .head_valid (hint_present),
+    .head_valid (hint_queued),
     .head_tile_x(hint_head_x),
     .head_tile_y(hint_head_y),
     .head_plane (hint_head_plane),
     .head_frame (hint_head_frame),
     .head_seg   (hint_head_seg)
   );
+
+  // Hold a hint that runs two segments ahead of the tag stage
+  // The prefetcher starts on the next segment as soon as the walker begins a new one, while
+  // the tag stage may still work on the old one. Such a hint waits for the stream to catch up,
+  // because its stamp would otherwise read as dead and its line be taken by the next hint.
+  logic [SEG_BITS-1:0] walk_seg;
+
+  assign hint_present = hint_queued & (hint_head_seg != walk_seg + 2'd2);
 
   // Arbitrate for the tag port
   // A hint takes the port while the coordinate is absent or cannot advance, and ahead of it
@@ -295,7 +304,6 @@ module eis_lane_cache
   end
 
   // Follow the walk
-  logic [SEG_BITS-1:0]    walk_seg;
   logic                   walk_plane;
   logic [TILE_Y_BITS-1:0] walk_floor;
 

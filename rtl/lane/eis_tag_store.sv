@@ -61,6 +61,7 @@ module eis_tag_store
     logic                   live;
     logic                   next_segment;
     logic                   unlocked;
+    logic                   ahead;
 
     // Write the tag on allocation
     eis_clock_gate u_tag_gate (
@@ -79,13 +80,17 @@ module eis_tag_store
     end
 
     // Stamp the segment
-    // A hint stamps the next segment, so it wins over a coordinate stamping the same line.
+    // A hint stamps the next segment, so it wins over a coordinate stamping the same line. A
+    // coordinate also leaves a stamp of its own next segment alone, because the shared tile
+    // column would otherwise turn dead under the walk and be lost just before it is needed.
+    assign ahead = (stamp == coord_seg + 1'b1);
+
     always_ff @(posedge clk) begin
       if (allocate[line]) begin
         stamp <= allocate_seg;
       end else if (hint_stamp[line]) begin
         stamp <= hint_seg;
-      end else if (coord_stamp[line]) begin
+      end else if (coord_stamp[line] && !ahead) begin
         stamp <= coord_seg;
       end
     end

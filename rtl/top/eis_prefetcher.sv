@@ -48,6 +48,7 @@ module eis_prefetcher
   logic [2:0]  issue_count;
   logic [2:0]  receive_count;
   logic        stale;
+  logic        begun;
   logic [1:0]  target_slot;
   logic [7:0]  target_vertex;
   logic        target_plane;
@@ -79,6 +80,7 @@ module eis_prefetcher
   logic [8:0]  tile_y;
   logic [8:0]  walk_tile_row;
   logic        walk_first;
+  logic        walk_plane;
   logic [2:0]  credits;
   logic        credit_return;
   logic        row_open;
@@ -136,48 +138,57 @@ module eis_prefetcher
     end
   end
 
-  // Drop the work for a segment once its walk has begun
+  // Finish the hints of a segment whose walk has begun, then drop them at the next segment
+  // A segment that begins while the prefetcher is idle was never hinted, because its band opened
+  // only then, and one that begins before its last row is hinted would meet those rows as demand
+  // misses, one at a time behind a full queue. The prefetcher hints the rest of such a segment
+  // at once, stamped as the current one, and then goes on to the next segment.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
       issue_count <= '0;
       receive_count <= '0;
       stale <= 1'b0;
+      begun <= 1'b0;
     end else begin
+      if (segment_begin) begin
+        begun <= 1'b1;
+      end
       case (state)
         IDLE: begin
-          if (next_open && !segment_begin) begin
+          if (next_open) begin
             state <= LOAD;
             issue_count <= '0;
             receive_count <= '0;
             stale <= 1'b0;
+            begun <= segment_begin;
           end
         end
         LOAD: begin
           if (vertex_accept) begin
             issue_count <= issue_count + 3'd1;
           end
-          if (segment_begin) begin
+          if (segment_begin && begun) begin
             stale <= 1'b1;
           end
           if (vertex_valid) begin
             receive_count <= receive_count + 3'd1;
             if (receive_count == 3'd5) begin
-              state <= stale || segment_begin ? IDLE : WIDEN;
+              state <= stale || (segment_begin && begun) ? IDLE : WIDEN;
             end
           end
         end
         WIDEN: begin
-          state <= segment_begin ? IDLE : CLAMP;
+          state <= segment_begin && begun ? IDLE : CLAMP;
         end
         CLAMP: begin
-          state <= segment_begin ? IDLE : HINT;
+          state <= segment_begin && begun ? IDLE : HINT;
         end
         HINT: begin
-          if (segment_begin) begin
+          if (segment_begin && begun) begin
             state <= IDLE;
           end else if (send && tile_x == final_tile_x && tile_y == final_tile_y) begin
-            state <= DONE;
+            state <= begun ? IDLE : DONE;
           end
         end
         default: begin
@@ -237,8 +248,20 @@ module eis_prefetcher
     end
   end
 
+  // Follow the plane of the current walk
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_plane <= 1'b0;
+    end else if (segment_begin) begin
+      walk_plane <= next_plane;
+    end
+  end
+
   // Send a tile row once the walk reaches it, counting no block of the segment before
-  assign row_open = (!walk_first && walk_tile_row >= tile_y) || walk_last_row;
+  // Rows of the other plane are sent at once. The walk's tile rows do not measure their
+  // progress, and at a band's end they would wait for the last row and miss the next segment.
+  assign row_open = (!walk_first && walk_tile_row >= tile_y) || walk_last_row
+                    || (target_plane != walk_plane) || begun;
   assign send = state == HINT && !segment_begin && row_open && credits != 3'd0;
 
   always_ff @(posedge clk) begin
@@ -269,7 +292,7 @@ module eis_prefetcher
       hint_tile_y <= tile_y;
       hint_plane <= target_plane;
       hint_frame <= target_frame;
-      hint_seg <= segment + 2'd1;
+      hint_seg <= begun ? segment : segment + 2'd1;
     end
   end
 
