@@ -307,8 +307,11 @@ flag.
   block's top tile row minus 1, and otherwise it is dead. Every other stamp is
   dead.
 * Victims are taken in class order, invalid lines first, then dead lines, then
-  (for demand misses only) protected lines. Within a class the lowest line
-  index goes first.
+  (for demand misses only) protected lines, and last (for demand misses only)
+  live lines. Within a class the lowest line index goes first. The last class
+  keeps the lane from waiting for ever where every unlocked line is live, as a
+  segment that touches more than 32 tiles does (a strong zoom-out). Evicting a
+  live line costs a fetch again, never data, because locked lines stay.
 * A hint takes the tag match in any cycle in which the coordinate there is
   absent or cannot advance. It takes the match ahead of the coordinate once it
   has waited ``HINT_WAIT`` (16) cycles. A hint that hits stamps its line with
@@ -323,7 +326,10 @@ flag.
 * At the last window of a frame (the coordinate with ``coord_frame_end``),
   once its bank read has issued, every line of that frame parity is
   invalidated. A pending line is marked stale instead and becomes invalid when
-  its fill ends. A tile of frame N thus never hits for frame N+2.
+  its fill ends. Every hint of that parity still waiting in the lane is retired
+  unserved, with its credit, and a hint of that parity allocating in the same
+  cycle gives up, because its tile would outlive the invalidation. A tile of
+  frame N thus never hits for frame N+2.
 
 Miss queue
 ~~~~~~~~~~

@@ -13,6 +13,9 @@ module eis_hint_input
   input  logic [SEG_BITS-1:0]    hint_seg,
   output logic                   hint_credit,
   input  logic                   retire,
+  input  logic                   drop,
+  input  logic                   drop_frame,
+  output logic                   head_dropped,
   output logic                   head_valid,
   output logic [TILE_X_BITS-1:0] head_tile_x,
   output logic [TILE_Y_BITS-1:0] head_tile_y,
@@ -43,6 +46,8 @@ module eis_hint_input
   // Queue the hints
   // Entry 0 is the head, so the tag port reads it without a multiplexer. Hints shift on retire.
   logic [WORD_BITS-1:0]  entry_word [HINT_CREDITS];
+  logic [HINT_CREDITS-1:0] entry_dropped;
+  logic [HINT_CREDITS-1:0] entry_frame;
   logic [COUNT_BITS-1:0] count;
   logic [COUNT_BITS-1:0] count_less;
   logic [COUNT_BITS-1:0] fill_position;
@@ -70,6 +75,28 @@ module eis_hint_input
     end
   end
 
+  // Mark the hints of a frame that has just ended
+  // Such a hint is retired unserved, since a tile it fetched would outlive the frame's
+  // invalidation and hit for the next frame of the same parity.
+  always_comb begin
+    for (int entry = 0; entry < HINT_CREDITS; entry++) begin
+      entry_frame[entry] = entry_word[entry][SEG_BITS];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < HINT_CREDITS; entry++) begin
+      if (in_valid && fill_position == COUNT_BITS'(entry)) begin
+        entry_dropped[entry] <= drop && (in_word[SEG_BITS] == drop_frame);
+      end else if (retire && entry < HINT_CREDITS - 1) begin
+        entry_dropped[entry] <= entry_dropped[entry + 1] || (drop && (entry_frame[entry + 1] == drop_frame));
+      end else begin
+        entry_dropped[entry] <= entry_dropped[entry] || (drop && (entry_frame[entry] == drop_frame));
+      end
+    end
+  end
+
+  assign head_dropped = entry_dropped[0];
   assign head_valid = (count != '0);
   assign {head_tile_x, head_tile_y, head_plane, head_frame, head_seg} = entry_word[0];
 

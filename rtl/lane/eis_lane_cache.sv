@@ -101,6 +101,10 @@ module eis_lane_cache
   logic                   hint_retire;
   logic                   hint_queued;
   logic                   hint_present;
+  logic                   hint_dropped;
+  logic                   invalidate;
+  logic                   invalidate_frame;
+  logic                   hint_drop_retire;
   logic [TILE_X_BITS-1:0] hint_head_x;
   logic [TILE_Y_BITS-1:0] hint_head_y;
   logic                   hint_head_plane;
@@ -118,6 +122,9 @@ module eis_lane_cache
     .hint_seg   (hint_seg),
     .hint_credit(hint_credit),
     .retire     (hint_retire),
+    .drop       (invalidate),
+    .drop_frame (invalidate_frame),
+    .head_dropped(hint_dropped),
     .head_valid (hint_queued),
     .head_tile_x(hint_head_x),
     .head_tile_y(hint_head_y),
@@ -132,7 +139,7 @@ module eis_lane_cache
   // because its stamp would otherwise read as dead and its line be taken by the next hint.
   logic [SEG_BITS-1:0] walk_seg;
 
-  assign hint_present = hint_queued & (hint_head_seg != walk_seg + 2'd2);
+  assign hint_present = hint_queued & ~hint_dropped & (hint_head_seg != walk_seg + 2'd2);
 
   // Arbitrate for the tag port
   // A hint takes the port while the coordinate is absent or cannot advance, and ahead of it
@@ -252,19 +259,26 @@ module eis_lane_cache
   logic [LINES-1:0] free_lines;
   logic [LINES-1:0] dead_lines;
   logic [LINES-1:0] protected_lines;
+  logic [LINES-1:0] live_lines;
   logic [LINES-1:0] victim_free;
   logic [LINES-1:0] victim_dead;
   logic [LINES-1:0] victim_protected;
+  logic [LINES-1:0] victim_live;
 
   always_ff @(posedge clk) begin
     victim_free <= free_lines;
     victim_dead <= dead_lines;
     victim_protected <= protected_lines;
+    victim_live <= live_lines;
   end
 
   // Choose the victim
   // Each class keeps its lowest line, and a class counts only when every earlier class is empty.
+  // A demand miss takes a live line as the last resort: where every unlocked line is live,
+  // nothing else would free one and the lane would wait for ever.
   logic [LINES-1:0]     allowed_protected;
+  logic [LINES-1:0]     allowed_live;
+  logic [LINES-1:0]     lowest_live;
   logic [LINES-1:0]     lowest_free;
   logic [LINES-1:0]     lowest_dead;
   logic [LINES-1:0]     lowest_protected;
@@ -274,6 +288,7 @@ module eis_lane_cache
   logic                 found;
 
   assign allowed_protected = request_hint ? '0 : victim_protected;
+  assign allowed_live = request_hint ? '0 : victim_live;
 
   eis_lowest_line u_lowest_free (
     .lines (victim_free),
@@ -290,10 +305,17 @@ module eis_lane_cache
     .lowest(lowest_protected)
   );
 
+  eis_lowest_line u_lowest_live (
+    .lines (allowed_live),
+    .lowest(lowest_live)
+  );
+
   assign victim = lowest_free
                   | (|victim_free ? '0 : lowest_dead)
-                  | (|victim_free | |victim_dead ? '0 : lowest_protected);
-  assign found = allocating & (|victim_free | |victim_dead | |allowed_protected);
+                  | (|victim_free | |victim_dead ? '0 : lowest_protected)
+                  | (|victim_free | |victim_dead | |allowed_protected ? '0 : lowest_live);
+  assign found = allocating & (|victim_free | |victim_dead | |allowed_protected | |allowed_live)
+                 & ~(request_hint & invalidate & (invalidate_frame == request_frame));
   assign allocate = found ? victim : '0;
 
   always_comb begin
@@ -326,8 +348,6 @@ module eis_lane_cache
   logic [SEG_BITS-1:0]  coord_stamp_seg;
   logic                 fill_done;
   logic [LINE_BITS-1:0] fill_done_line;
-  logic                 invalidate;
-  logic                 invalidate_frame;
 
   eis_tag_store u_tag_store (
     .clk             (clk),
@@ -366,13 +386,15 @@ module eis_lane_cache
     .line_plane      (line_plane),
     .free_lines      (free_lines),
     .dead_lines      (dead_lines),
-    .protected_lines (protected_lines)
+    .protected_lines (protected_lines),
+    .live_lines      (live_lines)
   );
 
   // Time the hint
   logic [WAIT_BITS-1:0] hint_wait;
 
-  assign hint_retire = hint_hit | (found & request_hint);
+  assign hint_drop_retire = hint_queued & hint_dropped & ~(allocating & request_hint);
+  assign hint_retire = hint_hit | (found & request_hint) | hint_drop_retire;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -39,7 +39,8 @@ module eis_tag_store
   output logic [LINES-1:0]                      line_plane,
   output logic [LINES-1:0]                      free_lines,
   output logic [LINES-1:0]                      dead_lines,
-  output logic [LINES-1:0]                      protected_lines
+  output logic [LINES-1:0]                      protected_lines,
+  output logic [LINES-1:0]                      live_lines
 );
 
   logic [LINES-1:0] line_pending;
@@ -143,6 +144,7 @@ module eis_tag_store
     assign free_lines[line] = ~line_valid[line] & ~line_pending[line] & ~locked[line];
     assign dead_lines[line] = line_valid[line] & unlocked & ~live & ~next_segment;
     assign protected_lines[line] = line_valid[line] & unlocked & next_segment;
+    assign live_lines[line] = line_valid[line] & unlocked & live & ~next_segment;
     assign line_plane[line] = tag_plane;
   end
 
