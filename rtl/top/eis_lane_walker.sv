@@ -11,6 +11,7 @@ module eis_lane_walker
   input  logic [1:0][4:0]        frame_stripes,
   input  logic [1:0][7:0]        frame_bands,
   input  logic [3:0][7:0]        row_index,
+  input  logic [3:0][8:0]        row_sequence,
   input  logic [3:0]             row_frame,
   input  logic [3:0]             row_last,
   input  logic [3:0]             band_go,
@@ -73,6 +74,7 @@ module eis_lane_walker
   logic        next_parity;
   logic        next_parity_known;
   logic        row_expected;
+  logic [8:0]  next_sequence;
   logic [7:0]  current_vertex;
   logic [4:0]  current_stripes;
   logic [7:0]  current_bands;
@@ -134,10 +136,12 @@ module eis_lane_walker
   logic [2:0]  shift_y;
 
   // Open the next band once it may start
-  // Open a band only on the row it expects, so a slot still holding an
-  // older row of the same frame never starts a band of the next frame
+  // Open a band only on the row it expects, so a slot still holding an older
+  // row never starts a band: the keyframe sequence tells frame N from frame N+2
+  // where both have one band and share a slot, index and parity
   assign row_expected = (row_index[next_slot] == next_row)
-                     && (!next_parity_known || (row_frame[next_slot] == next_parity));
+                     && (!next_parity_known || ((row_frame[next_slot] == next_parity)
+                                                && (row_sequence[next_slot] == next_sequence)));
   assign open_band = !next_open && walk_enable && band_go[next_slot] && row_expected;
   assign next_last_stripe = next_stripe == next_stripes - 5'd1;
   assign next_vertex = next_first_vertex + {2'd0, next_stripe, 1'b0};
@@ -156,7 +160,9 @@ module eis_lane_walker
       next_row <= '0;
       next_parity <= 1'b0;
       next_parity_known <= 1'b0;
+      next_sequence <= '0;
     end else if (open_band) begin
+      next_sequence <= row_sequence[next_slot] + 9'd1;
       next_open <= 1'b1;
       next_frame <= row_frame[next_slot];
       next_stripes <= frame_stripes[row_frame[next_slot]];
@@ -175,6 +181,7 @@ module eis_lane_walker
         next_open <= 1'b0;
         next_slot <= next_slot + (next_last_band ? 2'd2 : 2'd1);
         next_row <= next_last_band ? 8'd0 : next_row + 8'd1;
+        next_sequence <= next_last_band ? next_sequence + 9'd1 : next_sequence;
         next_parity <= next_last_band ? !next_frame : next_frame;
         next_parity_known <= 1'b1;
       end

@@ -19,6 +19,7 @@ module eis_row_tracker
   input  logic [3:0]                                    lead,
   output logic [VERTEX_ROW_SLOTS-1:0]                   row_valid,
   output logic [VERTEX_ROW_SLOTS-1:0][7:0]              row_index,
+  output logic [VERTEX_ROW_SLOTS-1:0][8:0]              row_sequence,
   output logic [VERTEX_ROW_SLOTS-1:0]                   row_frame,
   output logic [VERTEX_ROW_SLOTS-1:0]                   row_last,
   output logic [VERTEX_ROW_SLOTS-1:0]                   band_go,
@@ -28,7 +29,6 @@ module eis_row_tracker
 
   localparam int SLOT_BITS = $clog2(VERTEX_ROW_SLOTS);
 
-  logic [VERTEX_ROW_SLOTS-1:0][8:0]       row_sequence;
   logic [VERTEX_ROW_SLOTS-1:0][LANES-1:0] lane_done;
   logic [VERTEX_ROW_SLOTS-1:0]            all_done;
   logic                                   retire;

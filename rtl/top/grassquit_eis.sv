@@ -56,6 +56,7 @@ module grassquit_eis
   logic [PHASE_BITS-1:0]               cfg_addr;
   logic [31:0]                         cfg_data;
   logic [VERTEX_ROW_SLOTS-1:0][7:0]    row_index;
+  logic [VERTEX_ROW_SLOTS-1:0][8:0]    row_sequence;
   logic [VERTEX_ROW_SLOTS-1:0]         row_frame;
   logic [VERTEX_ROW_SLOTS-1:0]         row_last;
   logic [VERTEX_ROW_SLOTS-1:0]         band_go;
@@ -140,6 +141,7 @@ module grassquit_eis
     /* verilator lint_off PINCONNECTEMPTY */
     .row_valid        (),
     .row_index        (row_index),
+    .row_sequence     (row_sequence),
     /* verilator lint_on PINCONNECTEMPTY */
     .row_frame        (row_frame),
     .row_last         (row_last),
@@ -174,6 +176,7 @@ module grassquit_eis
     .cfg_addr          (cfg_addr),
     .cfg_data          (cfg_data),
     .row_index         (row_index),
+    .row_sequence      (row_sequence),
     .row_frame         (row_frame),
     .row_last          (row_last),
     .band_go           (band_go),
