@@ -95,7 +95,8 @@
    "+test=ring_reset",
    "+test=both_resets",
    "+test=backpressure",
-   "+test=axi_corners"
+   "+test=axi_corners",
+   "+test=keyframe_slots"
   ]
  },
  "spec": "doc/specification.rst",

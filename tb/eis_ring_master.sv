@@ -23,6 +23,7 @@ module eis_ring_master (
   // Settings
   int max_outstanding = 4;
   bit allow_reset_status = 0;
+  bit allow_no_register = 0;
 
   // State
   int errors = 0;
@@ -118,7 +119,8 @@ module eis_ring_master (
       if (is_write[tag] && kind == KIND_OK && packet[31:0] != 32'd0) begin
         fail($sformatf("write response with data %h", packet[31:0]));
       end
-      if (is_write[tag] && kind == KIND_ERROR && !(allow_reset_status && packet[31:0] == 32'd2)) begin
+      if (is_write[tag] && kind == KIND_ERROR && !(allow_reset_status && packet[31:0] == 32'd2)
+          && !(allow_no_register && packet[31:0] == 32'd3)) begin
         fail($sformatf("write to tag %0d answered with error status %0d", tag, packet[31:0]));
       end
     end else if (packet[63:56] == NODE) begin

@@ -12,6 +12,7 @@ module eis_sample_sink (
   timeprecision 1ps;
 
   localparam int CAPACITY = 65536;
+  localparam int MAX_FRAMES = 40;
 
   // Settings
   int lane = 0;
@@ -20,10 +21,19 @@ module eis_sample_sink (
   bit enabled = 0;
   bit expect_idle = 0;
 
+  // Frames of the stream, each checked over its first samples
+  int frame_count = 0;
+  int frame_base [MAX_FRAMES];
+  int frame_total [MAX_FRAMES];
+  int frame_checked [MAX_FRAMES];
+  int frame_expected [MAX_FRAMES];
+  int frame_stripes [MAX_FRAMES];
+
   // State
   logic [10:0] expected [CAPACITY];
   int index = 0;
   int limit = 0;
+  int frame = 0;
   int errors = 0;
   longint cycle = 0;
   bit held = 0;
@@ -41,12 +51,61 @@ module eis_sample_sink (
     $readmemh(path, expected);
   endtask
 
-  // Expect samples first to end - 1 of the loaded stream
+  // Append a frame of total samples, the first checked of them against the loaded stream
+  task automatic add_frame(input int total, input int checked, input int stripes);
+    if (frame_count == 0) begin
+      frame_base[0] = 0;
+      frame_expected[0] = 0;
+    end else begin
+      frame_base[frame_count] = frame_base[frame_count - 1] + frame_total[frame_count - 1];
+      frame_expected[frame_count] = frame_expected[frame_count - 1] + frame_checked[frame_count - 1];
+    end
+    frame_total[frame_count] = total;
+    frame_checked[frame_count] = checked;
+    frame_stripes[frame_count] = stripes;
+    frame_count++;
+  endtask
+
+  // Expect samples first to end - 1 of the stream
   task automatic expect_range(input int first, input int end_index);
     index = first;
     limit = end_index;
     held = 0;
     enabled = 1;
+    frame = 0;
+    while (frame < frame_count - 1 && index >= frame_base[frame] + frame_total[frame]) begin
+      frame++;
+    end
+  endtask
+
+  // Judge sample_last alone where the data is not checked
+  function automatic bit segment_last(input int offset, input int stripes);
+    int band_offset;
+    band_offset = offset % (3072 * stripes);
+    if (band_offset < 2048 * stripes) begin
+      return band_offset % 2048 == 2047;
+    end
+    return (band_offset - 2048 * stripes) % 1024 == 1023;
+  endfunction
+
+  task automatic compare(input logic [15:0] sample, input logic sample_last);
+    int offset;
+    if (frame < frame_count - 1 && index >= frame_base[frame] + frame_total[frame]) begin
+      frame++;
+    end
+    offset = index - frame_base[frame];
+    if (offset < frame_checked[frame]) begin
+      if ({sample_last, sample[15:6]} !== expected[frame_expected[frame] + offset] || sample[5:0] !== 6'd0) begin
+        fail($sformatf("sample %0d: got data %h last %b, expected data %h last %b", index, sample,
+                       sample_last, {expected[frame_expected[frame] + offset][9:0], 6'd0},
+                       expected[frame_expected[frame] + offset][10]));
+      end
+    end else begin
+      if (sample_last !== segment_last(offset, frame_stripes[frame]) || sample[5:0] !== 6'd0) begin
+        fail($sformatf("sample %0d: got data %h last %b, expected last %b", index, sample, sample_last,
+                       segment_last(offset, frame_stripes[frame])));
+      end
+    end
   endtask
 
   always @(posedge clk) begin
@@ -74,9 +133,8 @@ module eis_sample_sink (
       end else if (valid && ready) begin
         if (index >= limit) begin
           fail($sformatf("sample %0d beyond the %0d expected, data %h last %b", index, limit, data, last));
-        end else if ({last, data[15:6]} !== expected[index] || data[5:0] !== 6'd0) begin
-          fail($sformatf("sample %0d: got data %h last %b, expected data %h last %b",
-                         index, data, last, {expected[index][9:0], 6'd0}, expected[index][10]));
+        end else begin
+          compare(data, last);
         end
         index++;
       end

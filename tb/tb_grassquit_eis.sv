@@ -5,7 +5,7 @@ module tb_grassquit_eis;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int MAX_FRAMES = 8;
+  localparam int MAX_FRAMES = 40;
   localparam int FRAME_WORDS = 16;
   localparam int KEYFRAME_WORDS = 1024;
 
@@ -25,6 +25,8 @@ module tb_grassquit_eis;
   localparam int FIELD_CHECKED = 12;
   localparam int RESET_CYCLES = 64;
   localparam int RING_RESET_CYCLES = 2;
+  localparam longint LANE_SAMPLES_PER_KCYCLE = 747;
+  localparam int DEMAND_PERCENT = 5;
 
   localparam logic [1:0] KIND_WRITE = 2'd0;
   localparam logic [1:0] KIND_READ = 2'd1;
@@ -197,6 +199,7 @@ module tb_grassquit_eis;
   logic [31:0] coef_words [32];
   int frame_start [MAX_FRAMES][4];
   int frame_end [MAX_FRAMES][4];
+  int frame_checked_end [MAX_FRAMES][4];
   int copy_buffer [2] = '{-1, -1};
   int tiles_at_reset = 0;
   int error_beats_at_reset = 0;
@@ -266,6 +269,15 @@ module tb_grassquit_eis;
     return frame_words[frame * FRAME_WORDS + field];
   endfunction
 
+  function automatic int frame_stripes(input int frame);
+    return int'(frame_field(frame, FIELD_GEOMETRY) & 32'h1F);
+  endfunction
+
+  // Samples of one lane in a whole frame
+  function automatic int frame_samples(input int frame);
+    return 3072 * frame_stripes(frame) * int'(frame_field(frame, FIELD_GEOMETRY) >> 8);
+  endfunction
+
   function automatic int lane_index(input int lane);
     case (lane)
       0: return u_sink0.index;
@@ -314,12 +326,21 @@ module tb_grassquit_eis;
       position = 0;
       for (int frame = 0; frame < frame_count; frame++) begin
         frame_start[frame][lane] = position;
-        position += int'(frame_field(frame, FIELD_CHECKED + lane));
+        position += frame_samples(frame);
         frame_end[frame][lane] = position;
+        frame_checked_end[frame][lane] = frame_start[frame][lane] + int'(frame_field(frame, FIELD_CHECKED + lane));
       end
     end
-    $display("case %s: %0d frames, LEAD %0d, %0d samples per lane", test_name, frame_count, lead,
-             frame_end[frame_count - 1][0]);
+
+    // Tell each sink the frames and how much of each it checks
+    for (int frame = 0; frame < frame_count; frame++) begin
+      u_sink0.add_frame(frame_samples(frame), int'(frame_field(frame, FIELD_CHECKED + 0)), frame_stripes(frame));
+      u_sink1.add_frame(frame_samples(frame), int'(frame_field(frame, FIELD_CHECKED + 1)), frame_stripes(frame));
+      u_sink2.add_frame(frame_samples(frame), int'(frame_field(frame, FIELD_CHECKED + 2)), frame_stripes(frame));
+      u_sink3.add_frame(frame_samples(frame), int'(frame_field(frame, FIELD_CHECKED + 3)), frame_stripes(frame));
+    end
+    $display("case %s: %0d frames, LEAD %0d, %0d samples per lane, %0d of them checked", test_name, frame_count,
+             lead, frame_end[frame_count - 1][0], run_words[2]);
   endtask
 
   // Sinks
@@ -471,6 +492,12 @@ module tb_grassquit_eis;
       if (kind != KIND_ERROR || data != STATUS_NO_REGISTER) begin
         fail($sformatf("read of unmapped %h answered %0d with %h", unmapped[i], kind, data));
       end
+      u_ring.allow_no_register = 1;
+      u_ring.access(KIND_WRITE, unmapped[i], 32'hFFFF_FFFF, kind, data);
+      u_ring.allow_no_register = 0;
+      if (kind != KIND_ERROR || data != STATUS_NO_REGISTER) begin
+        fail($sformatf("write of unmapped %h answered %0d with %h", unmapped[i], kind, data));
+      end
     end
 
     // Pass packets for another node
@@ -542,6 +569,7 @@ module tb_grassquit_eis;
     int bands;
     int buffer_id;
     logic [31:0] credit;
+    logic [31:0] status;
     count = int'(frame_field(frame, FIELD_KEYFRAMES));
     first = int'(frame_field(frame, FIELD_FIRST_KEYFRAME));
     bands = int'(frame_field(frame, FIELD_GEOMETRY) >> 8);
@@ -568,6 +596,14 @@ module tb_grassquit_eis;
         u_ring.write(REG_KEYFRAME + 16'(8 * (slot_count % 128) + word), keyframe_words[8 * (first + k) + word]);
       end
       slot_count++;
+
+      // The first keyframe since the reset starts the idle evaluator at once
+      if (slot_count == 1) begin
+        u_ring.read(REG_STATUS, status);
+        if (status[4] !== 1'b1) begin
+          fail($sformatf("STATUS reads %h just after the first keyframe", status));
+        end
+      end
     end
     u_ring.drain();
     $display("frame %0d: %0d keyframes written at cycle %0d", frame, count, cycle);
@@ -624,6 +660,11 @@ module tb_grassquit_eis;
     if (data > 32'(u_memory.tiles - tiles_at_reset)) begin
       fail($sformatf("DEMAND_COUNT %0d above the tiles fetched", data));
     end
+
+    // Only the tiles of each lane's first segment may miss, where the case sets a limit
+    if (run_words[6] != 0 && data > run_words[6]) begin
+      fail($sformatf("DEMAND_COUNT %0d above the %0d tiles of the first segments", data, run_words[6]));
+    end
     $display("tiles fetched %0d, demand %0d, fetched again within %0d cycles %0d",
              u_memory.tiles - tiles_at_reset, data, u_memory.refetch_window, u_memory.refetches);
     u_ring.read_check(REG_AXI_ERR_COUNT, 32'(u_memory.error_beats - error_beats_at_reset), "AXI_ERR_COUNT");
@@ -650,6 +691,7 @@ module tb_grassquit_eis;
     longint window_start;
     longint window_end;
     longint samples;
+    longint lane_rate;
     logic [31:0] demand;
     logic [31:0] fetched;
     logic [31:0] status;
@@ -670,8 +712,8 @@ module tb_grassquit_eis;
     $display("window opens at cycle %0d", window_start);
 
     // Close it when the first lane reaches its last checked sample
-    while (u_sink0.index < frame_end[0][0] && u_sink1.index < frame_end[0][1]
-           && u_sink2.index < frame_end[0][2] && u_sink3.index < frame_end[0][3]) begin
+    while (u_sink0.index < frame_checked_end[0][0] && u_sink1.index < frame_checked_end[0][1]
+           && u_sink2.index < frame_checked_end[0][2] && u_sink3.index < frame_checked_end[0][3]) begin
       @(posedge clk);
       if (cycle % 10000 == 0) begin
         $display("cycle %0d: lane samples %0d %0d %0d %0d", cycle, u_sink0.index, u_sink1.index,
@@ -685,6 +727,16 @@ module tb_grassquit_eis;
       samples += longint'(end_index[lane]) - longint'(start_index[lane]);
     end
     $display("window closes at cycle %0d with %0d samples", window_end, samples);
+
+    // Each lane must carry its quarter of 8K60 on its own
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_rate = (longint'(end_index[lane]) - longint'(start_index[lane])) * 1000 / (window_end - window_start);
+      $display("lane %0d: %0d samples per kcycle", lane, lane_rate);
+      if (lane_rate < LANE_SAMPLES_PER_KCYCLE) begin
+        fail($sformatf("lane %0d delivers %0d samples per kcycle, below %0d", lane, lane_rate,
+                       LANE_SAMPLES_PER_KCYCLE));
+      end
+    end
     $display("FIGURE samples_per_kcycle %0d", samples * 1000 / (window_end - window_start));
     $display("FIGURE window_start_ns %0d", longint'(real'(window_start) * period_ns));
     $display("FIGURE window_end_ns %0d", longint'(real'(window_end) * period_ns));
@@ -693,6 +745,11 @@ module tb_grassquit_eis;
     u_ring.read(REG_FETCH_COUNT, fetched);
     $display("FIGURE demand_misses %0d", demand);
     $display("FIGURE tiles_fetched %0d", fetched);
+
+    // The prefetcher must leave the walk few demand misses
+    if (demand * 100 > fetched * DEMAND_PERCENT) begin
+      fail($sformatf("%0d demand misses in %0d tiles fetched, above %0d%%", demand, fetched, DEMAND_PERCENT));
+    end
 
     // Mid-band, every lane is busy and no keyframe slot is free again yet
     u_ring.read(REG_STATUS, status);
@@ -932,6 +989,20 @@ module tb_grassquit_eis;
     join
   endtask
 
+  // Slow reads leave prefetched tiles pending at the first frame's end
+  task automatic run_edges();
+    u_memory.arready_percent = 80;
+    u_memory.latency_min = 1500;
+    u_memory.latency_max = 3000;
+    configure();
+    start_walk();
+    play(0, 0);
+    u_memory.latency_min = 200;
+    u_memory.latency_max = 400;
+    play(1, frame_count - 1);
+    final_checks();
+  endtask
+
   task automatic run_axi_corners();
     configure();
     u_memory.stream_mode = 1;
@@ -988,6 +1059,10 @@ module tb_grassquit_eis;
       "both_resets": ring_offset_ns = 8.85;
       "backpressure": ring_offset_ns = 5.05;
       "axi_corners": ring_offset_ns = 3.75;
+      "keyframe_slots": begin
+        ring_offset_ns = 9.35;
+        watchdog_cycles = 300000;
+      end
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;
@@ -1013,11 +1088,7 @@ module tb_grassquit_eis;
         configure();
         run_frames(0, frame_count - 1);
       end
-      "edges": begin
-        u_memory.arready_percent = 80;
-        configure();
-        run_frames(0, frame_count - 1);
-      end
+      "edges": run_edges();
       "frames": begin
         u_sink3.ready_period = 3;
         configure();
@@ -1038,6 +1109,10 @@ module tb_grassquit_eis;
         run_frames(0, frame_count - 1);
       end
       "axi_corners": run_axi_corners();
+      "keyframe_slots": begin
+        configure();
+        run_frames(0, frame_count - 1);
+      end
       default: ;
     endcase
     finish_run();
