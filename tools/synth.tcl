@@ -42,8 +42,8 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 # Price leakage so that SLVT is taken only where a path needs it
 set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
 
-# Build
-synthesize -effort $::env(SYNTH_EFFORT)
+# Build, keeping the inner stages that guide the equivalence check
+synthesize -effort $::env(SYNTH_EFFORT) -stages $::env(SYNTH_STAGES_DIR)
 
 # Report
 report_results

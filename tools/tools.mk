@@ -13,7 +13,9 @@ SYNTH_CMD = $(GATESYN) $(CURDIR)/tools/synth.tcl
 LAYPNR ?= laypnr
 LAYPNR_EXE := $(shell command -v $(LAYPNR))
 LAYOUT_CMD = $(LAYPNR_EXE) -threads $(THREADS) -no_splash -exit
-ORFS_TOOL_ARGS = OPENROAD_EXE=$(LAYPNR_EXE) NUM_CORES=$(THREADS)
+# The clock tree's skew bound is an option of the place-and-route tool's own, so it rides here.
+CTS_SKEW_ARGS = -max_skew 25
+ORFS_TOOL_ARGS = OPENROAD_EXE=$(LAYPNR_EXE) NUM_CORES=$(THREADS) CTS_SKEW_ARGS='$(CTS_SKEW_ARGS)'
 
 # Simulation and equivalence
 POPPY ?= poppy

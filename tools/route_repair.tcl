@@ -1,0 +1,12 @@
+# Repair on extracted wires after the detailed route
+
+# Even out the routed clock trees
+# A leaf routed round a crowded place reached 90 ps of slew at the typical corner, past the 60 allowed.
+repair_clock_tree -max_slew 50 -max_skew 25 -extract_args [list -ext_model_file $::env(RCX_RULES)]
+
+# Repair setup and hold once more on extracted parasitics
+# The estimates before routing miss a few picoseconds on each path, so this restores the margins.
+# The flow drops its own margins before this step, so the level passes its hold margin under a name of its own.
+repair_routed_timing -hold_margin $::env(ROUTE_HOLD_MARGIN) -extract_args [list -ext_model_file $::env(RCX_RULES)]
+report_worst_slack -max
+report_worst_slack -min
