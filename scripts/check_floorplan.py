@@ -265,7 +265,7 @@ def check_chains(fail, layout, level):
         return found
 
     # Follow each chain from its scan input to its scan output
-    ports = range(8) if level == "lane" else range(32, 40)
+    ports = range(8) if level == "lane" else range(32, 48)
     seen = set()
     for port in ports:
         net = pin_net.get(("PIN", f"scan_in[{port}]"))
@@ -293,7 +293,7 @@ def check_chains(fail, layout, level):
 def check_settings(fail, config, level):
     top_layer = {"lane": "M6", "top": "M7"}[level]
     fail.check(config.get("MAX_ROUTING_LAYER") == top_layer, f"routing stops at {config.get('MAX_ROUTING_LAYER')}, limit {top_layer}")
-    chains = {"lane": ("8", "0"), "top": ("8", "32")}[level]
+    chains = {"lane": ("8", "0"), "top": ("16", "32")}[level]
     fail.check((config.get("SCAN_CHAINS"), config.get("SCAN_CHAIN_FIRST")) == chains,
                f"scan chains {config.get('SCAN_CHAINS')} from scan_in[{config.get('SCAN_CHAIN_FIRST')}]")
     fail.check(bool(config.get("MACRO_ROWS_HALO_X")) and bool(config.get("MACRO_ROWS_HALO_Y")), "macro row halos set")

@@ -17,6 +17,15 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 name = "fakeram7_256x256"
 model = ["rtl/macros/fakeram7_256x256.sv"]
 
+# Link budgets from the top
+# Each link takes one cycle from a top register to a lane register, and 55% of it lies outside the lane.
+[[timing.port]]
+name = "*"
+input_pct = [0, 55]
+output_pct = [0, 55]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 [[mode]]
 name = "func"
 sdc = ["constraints/eis_lane.sdc"]
@@ -31,3 +40,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched by location after global placement"
+
+# Lane bench at the lane's own ports
+[[extra_bench]]
+top = "tb_eis_lane"
+files = ["tb/tb_eis_lane.sv"]
+plusargs = ["+test=latency", "+test=walk", "+test=chroma", "+test=misses", "+test=crowded", "+test=backtoback", "+test=r16", "+test=hintwait", "+test=frames", "+test=stale", "+test=stalls"]
