@@ -52,7 +52,7 @@ synthesize = mkdir -p $(2)/results $(2)/reports $(2)/logs $(2)/synth && \
   SYNTH_LIB_FILES='$(SLOW_LIBS)' SYNTH_MACRO_LIBS='$(4)' TECH_LEF=$(TECH_LEF) SYNTH_LEF_FILES='$(CELL_LEFS) $(5)' \
   DONT_USE_CELLS='$(SYNTH_DONT_USE)' SYNTH_BLACKBOXES='$(6)' SYNTH_RTL_FILES='$(3)' \
   SDC_FILE=$(CURDIR)/constraints/$(1).sdc SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
-  $(SYNTH_CMD) > $(2)/logs/1_1_synth.log 2>&1 || { tail -20 $(2)/logs/1_1_synth.log; exit 1; }; \
+  SYNTH_STAGES_DIR=$(2)/synth/stages $(SYNTH_CMD) > $(2)/logs/1_1_synth.log 2>&1 || { tail -20 $(2)/logs/1_1_synth.log; exit 1; }; \
   grep -h "FLOW-040" $(2)/logs/1_1_synth.log; \
   cp $(2)/results/1_2_yosys.v $(2)/synth/$(1).v
 
@@ -100,23 +100,15 @@ $(LANE)/results/3_place.def: $(LANE)/results/2_floorplan.odb $(LANE)/stamps/plac
 
 place-lane: $(LANE)/results/3_place.def
 
-# Lane clock tree, a trial of the settings beyond placement
-$(LANE)/results/4_cts.odb: $(LANE)/results/3_place.def flow/cts_setup.tcl flow/cts_repair.tcl
-	@echo "cts-lane: clock tree and repair"
-	@$(call orfs,lane,$(LANE),do-cts,make_cts)
-	@grep -h "^worst slack" $(LANE)/logs/4_1_cts.log
-
-cts-lane: $(LANE)/results/4_cts.odb
-
 # Lane abstract, one corner a session
 # With several corners loaded, every view would take the slow clock-to-output and hide hold at the top.
 LANE_VIEWS := $(LANE)/views/eis_lane_slow.lib $(LANE)/views/eis_lane_typical.lib $(LANE)/views/eis_lane_fast.lib
 corner_of = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 
-$(LANE)/views/eis_lane_%.lib: $(LANE)/results/3_place.def flow/abstract.tcl
-	@echo "lane-abstract: $* corner"
+$(LANE)/views/eis_lane_%.lib: $(LANE)/final/eis_lane.def flow/abstract.tcl
+	@echo "views-lane: $* corner, from the routed lane"
 	@mkdir -p $(LANE)/views
-	@DESIGN_NAME=eis_lane DESIGN_ODB=$(LANE)/results/3_place.odb SDC_NO_DRIVER=1 \
+	@DESIGN_NAME=eis_lane DESIGN_ODB=$(LANE)/results/6_final.odb SDC_NO_DRIVER=1 \
 	  SDC_FILE=$(CURDIR)/constraints/eis_lane.sdc PLATFORM_DIR=$(PLATFORM_DIR) VIEW_NAME=eis_lane_$* LIB_FILE=$@ \
 	  CORNER_LIBS='$(call corner_libs,$(call corner_of,$*)) $(LANE_MACRO_LIBS)' \
 	  $(if $(filter slow,$*),LEF_FILE=$(LANE)/views/eis_lane.lef) \
@@ -125,6 +117,8 @@ $(LANE)/views/eis_lane_%.lib: $(LANE)/results/3_place.def flow/abstract.tcl
 $(LANE)/views/eis_lane.lef: $(LANE)/views/eis_lane_slow.lib
 
 lane-abstract: $(LANE_VIEWS) $(LANE)/views/eis_lane.lef
+
+views-lane: lane-abstract
 
 # Top synthesis, with the lane as a black box from its slow view
 TOP := $(BUILD)/grassquit_eis
@@ -211,4 +205,132 @@ model:
 cases:
 	python3 model/generate_cases.py
 
+# Equivalence, early sign-off and continuous integration
+include ci.mk
+
 FORCE:
+
+# Clock trees, routing, views and GDS
+# Each stage saves its database and a DEF under results/.
+.PHONY: route-lane views-lane cts-top route-top pictures layout
+
+# Macro libraries of a level at a corner
+lane_macro_libs = $(LANE_MACRO_LIBS)
+top_macro_libs = $(TOP_MACRO_LIBS) $(LANE)/views/eis_lane_$(1).lib
+
+# Report the clock tree and slack of a saved stage at one corner
+# $(1) level, $(2) its macro libraries' function, $(3) database, $(4) corner, $(5) report
+clock_report = CORNER_NAME=$(4) CORNER_LIBS='$(call corner_libs,$(call corner_of,$(4))) $(call $(2),$(4))' DESIGN_ODB=$(3) \
+  SDC_FILE=$(CURDIR)/constraints/$(1).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(LAYOUT_CMD) scripts/clock_tree.tcl > $(5) 2>&1 || (tail -20 $(5); exit 1); \
+  grep -h "^clock tree\|^slack" $(5)
+
+# Lane clock tree
+$(LANE)/stamps/cts: FORCE
+	@scripts/stamp.sh $@ flow/lane/config.mk flow/cts_setup.tcl flow/sram_clocks.tcl flow/cts_repair.tcl
+
+$(LANE)/results/4_cts.odb: $(LANE)/results/3_place.def $(LANE)/stamps/cts
+	@echo "cts-lane: clock tree, memory clocks and repair at both corners"
+	@$(call orfs,lane,$(LANE),do-cts,make_cts)
+	@grep -h "^Memory clocks\|^Port buffers\|^worst slack" $(LANE)/logs/4_1_cts.log
+	@$(call clock_report,eis_lane,lane_macro_libs,$@,slow,$(LANE)/reports/4_clock_tree_slow.txt)
+	@$(call clock_report,eis_lane,lane_macro_libs,$@,fast,$(LANE)/reports/4_clock_tree_fast.txt)
+	@DESIGN_ODB=$@ DEF_FILE=$(LANE)/results/4_cts.def $(LAYOUT_CMD) flow/write_def.tcl > $(LANE)/logs/4_2_write_def.log 2>&1
+
+cts-lane: $(LANE)/results/4_cts.odb
+
+# Lane global route, judged before the detailed route
+$(LANE)/stamps/route: FORCE
+	@scripts/stamp.sh $@ flow/lane/config.mk tools/route_repair.tcl
+
+$(LANE)/results/5_1_grt.odb: $(LANE)/results/4_cts.odb $(LANE)/stamps/route
+	@echo "route-lane: global route and repair"
+	@$(call orfs,lane,$(LANE),do-5_1_grt,make_grt)
+	@grep -h "^Total  \|FLW-0009" $(LANE)/logs/5_1_grt.log
+	@DESIGN_ODB=$@ DEF_FILE=$(LANE)/results/5_1_grt.def $(LAYOUT_CMD) flow/write_def.tcl > $(LANE)/logs/5_1_write_def.log 2>&1
+
+# Lane detailed route, repair on extracted wires and fill
+$(LANE)/results/5_route.odb: $(LANE)/results/5_1_grt.odb
+	@echo "route-lane: detailed route, repair and fill"
+	@$(call orfs,lane,$(LANE),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,make_route)
+	@grep -h "Number of violations\|^worst slack" $(LANE)/logs/5_2_route.log | tail -3
+	@DESIGN_ODB=$@ DEF_FILE=$(LANE)/results/5_route.def $(LAYOUT_CMD) flow/write_def.tcl > $(LANE)/logs/5_4_write_def.log 2>&1
+
+# Lane final report, GDS merge and the files that sign-off reads
+$(LANE)/final/eis_lane.def: $(LANE)/results/5_route.odb
+	@echo "route-lane: final report and GDS"
+	@$(call orfs,lane,$(LANE),do-finish do-gds,make_final)
+	@$(call clock_report,eis_lane,lane_macro_libs,$(LANE)/results/6_final.odb,slow,$(LANE)/reports/6_clock_tree_slow.txt)
+	@$(call clock_report,eis_lane,lane_macro_libs,$(LANE)/results/6_final.odb,fast,$(LANE)/reports/6_clock_tree_fast.txt)
+	@mkdir -p $(LANE)/final
+	@cp $(LANE)/results/6_final.gds $(LANE)/final/eis_lane.gds
+	@cp $(LANE)/results/6_final.def $@
+
+route-lane: $(LANE)/final/eis_lane.def
+
+# Top clock tree: trunk, taps, register trees and balance
+$(TOP)/stamps/cts: FORCE
+	@scripts/stamp.sh $@ flow/top/config.mk flow/top/clock_trunk.tcl flow/top/clock_balance.tcl flow/cts_setup.tcl \
+	  flow/sram_clocks.tcl flow/cts_repair.tcl
+
+$(TOP)/results/4_cts.odb: $(TOP)/results/3_place.def $(TOP)/stamps/cts
+	@echo "cts-top: trunk, taps, register trees, balance and repair at both corners"
+	@$(call orfs,top,$(TOP),do-cts,make_cts)
+	@grep -h "^Memory clocks\|^Port buffers\|^Clock trunk\|^Clock taps\|^Clock balance\|^worst slack" $(TOP)/logs/4_1_cts.log
+	@$(call clock_report,grassquit_eis,top_macro_libs,$@,slow,$(TOP)/reports/4_clock_tree_slow.txt)
+	@$(call clock_report,grassquit_eis,top_macro_libs,$@,fast,$(TOP)/reports/4_clock_tree_fast.txt)
+	@DESIGN_ODB=$@ DEF_FILE=$(TOP)/results/4_cts.def $(LAYOUT_CMD) flow/write_def.tcl > $(TOP)/logs/4_2_write_def.log 2>&1
+
+cts-top: $(TOP)/results/4_cts.odb
+
+# Top global route, judged before the detailed route
+$(TOP)/stamps/route: FORCE
+	@scripts/stamp.sh $@ flow/top/config.mk tools/route_repair.tcl flow/top/layer_rc.tcl flow/top/global_route.tcl
+
+$(TOP)/results/5_1_grt.odb: $(TOP)/results/4_cts.odb $(TOP)/stamps/route
+	@echo "route-top: global route and repair"
+	@$(call orfs,top,$(TOP),do-5_1_grt,make_grt)
+	@grep -h "^Total  \|FLW-0009" $(TOP)/logs/5_1_grt.log
+	@DESIGN_ODB=$@ DEF_FILE=$(TOP)/results/5_1_grt.def $(LAYOUT_CMD) flow/write_def.tcl > $(TOP)/logs/5_1_write_def.log 2>&1
+
+# Top detailed route, repair on extracted wires and fill
+$(TOP)/results/5_route.odb: $(TOP)/results/5_1_grt.odb
+	@echo "route-top: detailed route, repair and fill"
+	@$(call orfs,top,$(TOP),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,make_route)
+	@grep -h "Number of violations\|^worst slack" $(TOP)/logs/5_2_route.log | tail -3
+	@DESIGN_ODB=$@ DEF_FILE=$(TOP)/results/5_route.def $(LAYOUT_CMD) flow/write_def.tcl > $(TOP)/logs/5_4_write_def.log 2>&1
+
+# Top final report, GDS merge with the lane and the files that sign-off reads
+$(TOP)/final/grassquit_eis.def: $(TOP)/results/5_route.odb $(LANE)/final/eis_lane.def
+	@echo "route-top: final report and GDS"
+	@$(call orfs,top,$(TOP),do-finish do-gds,make_final)
+	@$(call clock_report,grassquit_eis,top_macro_libs,$(TOP)/results/6_final.odb,slow,$(TOP)/reports/6_clock_tree_slow.txt)
+	@$(call clock_report,grassquit_eis,top_macro_libs,$(TOP)/results/6_final.odb,fast,$(TOP)/reports/6_clock_tree_fast.txt)
+	@mkdir -p $(TOP)/final
+	@cp $(TOP)/results/6_final.gds $(TOP)/final/grassquit_eis.gds
+	@cp $(TOP)/results/6_final.def $@
+
+route-top: $(TOP)/final/grassquit_eis.def
+
+# Both levels from the RTL to GDS, the lane first
+# Run it without -j: the top's synthesis reads the lane's views, which no rule of its own names.
+layout: route-lane views-lane route-top
+
+# Pictures of the routed levels for the documents
+# The picture is drawn without a display, and each must stay under 300 KB.
+OPENROAD ?= openroad
+PICTURE_LEFS := $(TECH_LEF) $(CELL_LEFS) $(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeram7_256x256.lef
+picture = mkdir -p doc/images && QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(BUILD)/runtime \
+  LEF_FILES='$(PICTURE_LEFS) $(3)' DEF_FILE=$(1) PICTURE_FILE=doc/images/$(2).png PICTURE_WIDTH=$(4) \
+  $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/picture_$(2).log 2>&1 \
+  || (tail -20 $(BUILD)/picture_$(2).log; exit 1); \
+  size=$$(stat -c %s doc/images/$(2).png); echo "pictures: doc/images/$(2).png, $$size bytes"; \
+  test $$size -lt 300000 || (echo "pictures: doc/images/$(2).png is over 300 KB"; exit 1)
+
+LANE_PICTURE_WIDTH ?= 480
+TOP_PICTURE_WIDTH ?= 960
+
+pictures: $(LANE)/final/eis_lane.def $(TOP)/final/grassquit_eis.def
+	@mkdir -p -m 700 $(BUILD)/runtime
+	@$(call picture,$(LANE)/final/eis_lane.def,eis_lane,,$(LANE_PICTURE_WIDTH))
+	@$(call picture,$(TOP)/final/grassquit_eis.def,grassquit_eis,$(LANE)/views/eis_lane.lef,$(TOP_PICTURE_WIDTH))

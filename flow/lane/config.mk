@@ -13,6 +13,11 @@ export ASAP7_USE_VT = RVT LVT SLVT
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
+# Slow and fast corners, for hold at the fast one
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # Outline from the synthesized area
 include $(RESULTS_DIR)/outline.mk
 
@@ -45,7 +50,7 @@ export SCAN_CHAIN_FIRST = 0
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/dont_use.tcl
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
 
 # Clock tree
 # The stock repair after the tree is skipped; the hook repairs with the port budgets counted from the tree.
@@ -53,3 +58,13 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_setup.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_repair.tcl
 export PROJECT_SDC = $(PROJECT_ROOT)/constraints/eis_lane.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
+# The tree is built of LVT buffers: its insertion delay sets the top's, and every picosecond of it
+# carries the derates twice on the links to the top. Leaves are kept to 16 registers within 40 um,
+# since a larger leaf routed round the crowded filter reached 90 ps of slew at the typical corner.
+export CTS_ARGS = $(CTS_SKEW_ARGS) -sink_clustering_size 16 -sink_clustering_max_diameter 40 \
+  -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+# Routing
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/route_repair.tcl
+export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)

@@ -15,6 +15,13 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/
   $(LANE_VIEWS)/eis_lane.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
   $(LANE_VIEWS)/eis_lane_slow.lib
+export ADDITIONAL_GDS = $(WORK_HOME)/../eis_lane/final/eis_lane.gds
+
+# Slow and fast corners, each with the lane's own view, for hold at the fast one
+export CORNERS = slow fast
+export MEMORY_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(LANE_VIEWS)/eis_lane_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(LANE_VIEWS)/eis_lane_fast.lib
 
 # Outline from the synthesized area and the lane's size
 include $(RESULTS_DIR)/outline.mk
@@ -48,11 +55,24 @@ export SCAN_CHAIN_FIRST = 32
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/dont_use.tcl
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
 
 # Clock tree
-# The stock repair after the tree is skipped; the hook repairs with the port budgets counted from the tree.
-export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_setup.tcl
+# A trunk along the corridor feeds a tap at each lane's clock pin and at each register group.
+# The tree builder builds the groups' trees below their taps, and the taps are then balanced
+# to the lanes' insertion delay. The stock repair after the tree is skipped; the hook repairs
+# with the port budgets counted from the tree.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/top/clock_trunk.tcl
+export CLOCK_BALANCE_TCL = $(PROJECT_ROOT)/flow/top/clock_balance.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_repair.tcl
 export PROJECT_SDC = $(PROJECT_ROOT)/constraints/grassquit_eis.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top/global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/route_repair.tcl
+export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+
+# Final report
+# The platform gives M8 and M9 no resistance, which stops the drop analysis.
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/top/layer_rc.tcl

@@ -1,0 +1,5 @@
+# Resistance of the upper straps
+
+# Give M8 and M9 the extraction rules' sheet resistance
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

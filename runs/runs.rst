@@ -1,0 +1,37 @@
+Layout runs
+===========
+
+Each row is one run of the clock tree and later stages. Slack is in ps at the
+slow corner for setup and at the fast corner for hold, from the flow's own
+extraction after routing, or from its placement estimate where the run stopped
+earlier. Overflow is the global route's count of tracks over the adjusted
+capacity after repair. The router's count is that of the detailed route's last
+round. A run that decided something has a record of its own, named by its id.
+
+===  =====  ==============  =======  =========  =======  ========  =====  =========  ==============================================
+run  level  stage reached   WNS      TNS        hold     overflow  DRC    area um2   notes
+===  =====  ==============  =======  =========  =======  ========  =====  =========  ==============================================
+L1   lane   clock tree      +6.0     0          +19.9    n/a       n/a    n/a        memories on register leaves, hold margin 20;
+                                                                                      see L1.rst
+L2   lane   final, GDS      +30.8    0          +8.8     103       0      9,997      own leaf for each memory, margin 10;
+                                                                                      see L2.rst
+L3   lane   final, views    +44.6    0          +13.2    83        0      n/a        repair on extracted wires after routing
+L4   lane   final, views    +21.8    0          +13.2    119       0      n/a        port buffers on four scan outputs, new RTL
+L5   lane   final, views    +35.0    0          +12.7    2,533     0      9,939      LVT tree; 90 ps slew on a routed leaf;
+                                                                                      see L5.rst
+L6   lane   final, views    +40.9    0          +11.5    2,533     0      9,998      routed trees evened out; slew still 76 ps;
+                                                                                      see L6.rst
+L7   lane   final, views    +11.0    0          +11.8    2,977     0      10,034     leaves of 16 registers within 40 um;
+                                                                                      sign-off slack, electrical, clocks pass
+T1   top    clock tree      -154.4   -107,245   -4.0     n/a       n/a    n/a        one trunk, clock gates inside the groups;
+                                                                                      see T1.rst
+T2   top    clock tree      -216.3   -160,573   +10.1    n/a       n/a    n/a        two trunks, taps for the clock gates
+T3   top    global route    -481.1   -228,922   +2.1     9,023     n/a    68,170     LVT trunk and trees; see T3.rst
+T4   top    detailed route  -238.4   -100,202   +7.3     79        3      67,663     memory clocks by port, capacity 0.10;
+                                                                                      see T4.rst
+T5   top    final, GDS      -181.8   -90,879    +10.1    6         3      67,597     on L6; fill bus to lane 3 as in T4
+T6   top    final, GDS      -217.9   -85,348    +10.2    36        3      67,768     on L7; sign-off: clocks and electrical pass,
+                                                                                      setup -217 ps on the fill bus; see T6.rst
+T7   top    final, GDS      -79.4    -51,362    +10.3    11        3      67,135     on L7, new top RTL (50,206 cells);
+                                                                                      sign-off setup -32 ps; see T7.rst
+===  =====  ==============  =======  =========  =======  ========  =====  =========  ==============================================
