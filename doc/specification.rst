@@ -780,6 +780,12 @@ below about 1.5 ps per um. The fill bus, hints and tile requests may take a
 register stage at mid-strip as a fallback, which their credits tolerate. The
 coordinate and sample links may not, because of the hit latency.
 
+The routed top measured the 256-bit fill bus at about 1.6 ps per um from the
+fill engine to lane 3 (540 um), 32 ps short of the cycle (run T7). The bus to
+lanes 2 and 3 therefore takes the fallback stage, a relay register at
+mid-strip. The bus has no flow control, so those lanes simply receive each
+row one cycle later. Lanes 0 and 1 stay on the direct bus.
+
 Static IR drop
 ~~~~~~~~~~~~~~
 

@@ -105,6 +105,11 @@ module grassquit_eis
   logic [3:0]                          fill_row;
   logic                                fill_last;
   logic [AXI_DATA_BITS-1:0]            fill_data;
+  logic [1:0]                          far_fill_valid;
+  logic [LINE_BITS-1:0]                far_fill_line;
+  logic [3:0]                          far_fill_row;
+  logic                                far_fill_last;
+  logic [AXI_DATA_BITS-1:0]            far_fill_data;
   logic [LANES-1:0]                    lane_cfg_valid;
   logic [LANES-1:0][PHASE_BITS-1:0]    lane_cfg_addr;
   logic [LANES-1:0][31:0]              lane_cfg_data;
@@ -341,6 +346,21 @@ module grassquit_eis
     .scan_out       (scan_out[8+:8])
   );
 
+  eis_fill_relay u_fill_relay (
+    .clk      (clk),
+    .rst_n    (rst_top_n),
+    .in_valid (fill_valid[3:2]),
+    .in_line  (fill_line),
+    .in_row   (fill_row),
+    .in_last  (fill_last),
+    .in_data  (fill_data),
+    .out_valid(far_fill_valid),
+    .out_line (far_fill_line),
+    .out_row  (far_fill_row),
+    .out_last (far_fill_last),
+    .out_data (far_fill_data)
+  );
+
   eis_lane u_lane2 (
     .clk            (clk),
     .rst_n          (rst_lane_n[2]),
@@ -369,11 +389,11 @@ module grassquit_eis
     .fetch_line     (fetch_line[2]),
     .fetch_demand   (fetch_demand[2]),
     .fetch_credit   (fetch_credit[2]),
-    .fill_valid     (fill_valid[2]),
-    .fill_line      (fill_line),
-    .fill_row       (fill_row),
-    .fill_last      (fill_last),
-    .fill_data      (fill_data),
+    .fill_valid     (far_fill_valid[0]),
+    .fill_line      (far_fill_line),
+    .fill_row       (far_fill_row),
+    .fill_last      (far_fill_last),
+    .fill_data      (far_fill_data),
     .cfg_valid      (lane_cfg_valid[2]),
     .cfg_addr       (lane_cfg_addr[2]),
     .cfg_data       (lane_cfg_data[2]),
@@ -414,11 +434,11 @@ module grassquit_eis
     .fetch_line     (fetch_line[3]),
     .fetch_demand   (fetch_demand[3]),
     .fetch_credit   (fetch_credit[3]),
-    .fill_valid     (fill_valid[3]),
-    .fill_line      (fill_line),
-    .fill_row       (fill_row),
-    .fill_last      (fill_last),
-    .fill_data      (fill_data),
+    .fill_valid     (far_fill_valid[1]),
+    .fill_line      (far_fill_line),
+    .fill_row       (far_fill_row),
+    .fill_last      (far_fill_last),
+    .fill_data      (far_fill_data),
     .cfg_valid      (lane_cfg_valid[3]),
     .cfg_addr       (lane_cfg_addr[3]),
     .cfg_data       (lane_cfg_data[3]),
