@@ -334,13 +334,14 @@ flag.
 Miss queue
 ~~~~~~~~~~
 
-The queue has ``MISS_QUEUE_DEPTH`` entries (4 to 16, set to 8). Coordinates
+The queue has ``MISS_QUEUE_DEPTH`` entries (4 to 16, set to 16). Coordinates
 leave in order, each with its eight bank addresses. The head issues its bank
 read when every line it names is valid, no fill writes any bank in that
 cycle, and the output buffer has room for it. The depth is the parameter that
 moves the lane's size most. Below 8 the lane loses the lookahead that keeps it
 74.7% busy behind outstanding misses, and the block is then rated for 8K30
-only.
+only. The first synthesis gave 23,700 cells a lane at depth 8 and 25,700 at
+depth 16, so the depth is 16, the value nearest the planned 28,000 cells.
 
 Fill engine
 -----------

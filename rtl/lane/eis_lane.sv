@@ -3,7 +3,7 @@
 module eis_lane
   import eis_pkg::*;
 #(
-  parameter int MISS_QUEUE_DEPTH = 8
+  parameter int MISS_QUEUE_DEPTH = 16
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
