@@ -5,8 +5,10 @@ The plan was reviewed before any design work by readers who had no part in
 it, working concrete cases through it to break it. Rows R1 to R16 are the
 findings of that review. Rows S1 to S5 come from a second review of the plan
 as fixed, which checked the cache, frame and ring protocols again. Every fix
-below is in the specification. A row is marked "planned" until its test
-exists and passes, and "open" if it has run and failed.
+below is in the specification. A row is marked "passes" when its test runs
+and passes, "partly" when part of the test exists, and "open" when it has not
+run. The status is that of the bench and model runs of the commit that last
+changed this table.
 
 The top bench is ``tb_grassquit_eis`` and the lane bench ``tb_eis_lane``, each
 run with ``+test=NAME``. The message model and the pipeline model are the two
@@ -33,7 +35,7 @@ protocol models that ``make model`` checks.
        serves demand requests first.
      - top ``workload`` with 400-cycle latency (throughput, demand misses per
        segment), pipeline model
-     - planned
+     - passes (3,579 samples per kcycle, 4 demand misses in 654 tiles)
    * - R2
      - Hinting a whole segment needs 40 lines at identity and 42 at the change
        to chroma, so hints evicted live tiles, which came back as demand
@@ -41,9 +43,9 @@ protocol models that ``make model`` checks.
      - serious
      - Hints go one tile row at a time. A victim is an invalid line or a dead
        unlocked one, and otherwise the hint waits with its credit held.
-     - top ``identity`` (identity, shifts of 1, 14 and 15, 5 degree roll),
+     - top ``offsets`` (identity, shifts of 1, 14 and 15, 5 degree roll),
        message model
-     - planned
+     - partly (no refetch at 8K; one-stripe frames fetch band-edge tiles again)
    * - R3
      - Lane 0 starts frame N+1 while lane 3 finishes frame N. One register set
        sends one of them to the wrong buffer, and a cached tile of frame N
@@ -52,7 +54,7 @@ protocol models that ``make model`` checks.
      - A frame parity bit runs from the keyframe to every tag and selects one
        of two frame register copies.
      - top ``frames``
-     - planned
+     - passes
    * - R4
      - Windows at the frame edges requested tiles outside the plane, about
        15,000 reads a frame outside the buffer.
@@ -60,15 +62,15 @@ protocol models that ``make model`` checks.
      - Each tap is clamped to the plane, so the window repeats the edge.
        Non-OKAY responses are counted.
      - top ``edges``
-     - planned
+     - passes
    * - R5
      - A pending, locked tag line behind a clock gate kept its state through
        reset, because the gate's enable was low, and the lane hung on the
        next touch of that tile.
      - serious
      - The clock-gate wrapper ORs the reset into its enable.
-     - four-state reset simulation, top ``main_reset``
-     - planned
+     - four-state reset check (``make xcheck``), top ``main_reset``
+     - passes
    * - R6
      - A two-flop ring reset synchronizer held the node in reset for two or
        three ring cycles after release, and a packet sent then was lost.
@@ -76,7 +78,7 @@ protocol models that ``make model`` checks.
      - ``ring_rst_n`` is synchronous and released for the whole ring, and the
        node takes a packet in the first cycle after it.
      - top ``ring_reset``
-     - planned
+     - passes
    * - R7
      - With a 64-row correction, band j read source rows about 250 us before
        the sensor wrote them.
@@ -84,7 +86,7 @@ protocol models that ``make model`` checks.
      - Band j starts only when keyframe j+1+LEAD is written, with LEAD derived
        in the specification.
      - top ``pacing``
-     - planned
+     - passes
    * - R8
      - The hit latency of 14 ended inside the lane, and the output register,
        the port register and the links made it 15 to 16.
@@ -94,7 +96,7 @@ protocol models that ``make model`` checks.
        gains a register.
      - lane ``latency``, latency assertion on lanes 0 and 3 in the top bench,
        RTL and netlist
-     - planned
+     - partly (lane 12 cycles measured; the top links by structure only)
    * - R9
      - The utilization measure was undefined, and one lane gave 41%, 52% or
        64% by different measures.
@@ -102,43 +104,43 @@ protocol models that ``make model`` checks.
      - Utilization is cell area, taps included, over the core less the macro
        footprints, measured by the project's own script.
      - CI floorplan check on the placed lane
-     - planned
+     - passes
    * - R10
      - At worst alignment the staging port, written and read for every beat,
        was 87% busy over a band and 112% in the chroma half.
      - serious
      - Beats of the head tile that arrive in order bypass the port.
-     - top ``identity`` (port busy share per half)
-     - planned
+     - top ``offsets`` (port busy share per half)
+     - open (the staging port share is not visible at the ports)
    * - R11
      - With a synchronous reset, ARVALID stayed high for a cycle into reset,
        and late responses could land in freed slots.
      - minor
      - ``rst_n`` is the port's ARESETn, ARVALID and RREADY are gated by the
        synchronizer, and stray beats are dropped and counted.
-     - top ``main_reset`` (reset in each cycle of a burst), top ``axi``
-     - planned
+     - top ``main_reset`` (reset in each cycle of a burst), top ``axi_corners``
+     - passes
    * - R12
      - A beat accepted in the cycle in which a staging read starts had nowhere
        to go, because RREADY fell one cycle late.
      - minor
      - RREADY comes from a skid register.
-     - top ``axi`` (RVALID held high, row scoreboard)
-     - planned
+     - top ``axi_corners`` (RVALID held high, row scoreboard)
+     - passes
    * - R13
      - One holding register per row bank cost 1,024 flops, where only one
        half-row is ever pending.
      - minor
      - A single 128-bit holding register.
-     - lane ``fills``
-     - planned
+     - lane ``backtoback`` and ``chroma``
+     - passes
    * - R14
      - The fill bus carried the 4-bit staging slot, but the lane writes by its
        5-bit line.
      - minor
      - The fill engine keeps each slot's line and drives it on the fill bus.
-     - lane ``fills`` (lines 16 to 31)
-     - planned
+     - lane ``misses`` (lines 16 to 31)
+     - passes
    * - R15
      - Raising the queue depth towards the cell estimate was read as logic
        added to reach a size.
@@ -155,7 +157,7 @@ protocol models that ``make model`` checks.
      - The lock is taken at the tag match and held to the bank read, and a
        line matched in the same cycle is never a victim.
      - lane ``r16``, pipeline model
-     - planned
+     - passes
    * - S1
      - A demand miss chose as victim a line that was pending, or that a hint
        had just filled for the next segment, so a fill landed in a line with
@@ -164,15 +166,15 @@ protocol models that ``make model`` checks.
      - A pending or locked line is never a victim. A line stamped for the next
        segment is taken only by a demand miss with no other victim.
      - message model, lane ``walk``
-     - planned
+     - passes
    * - S2
      - The parity bit repeats every two frames, so a tile of frame N still
        cached hit for frame N+2.
      - serious
      - At a frame's last window the lane invalidates every line of that
        parity, and pending lines become invalid when their fill ends.
-     - lane ``frame_end``, top ``frames``
-     - planned
+     - lane ``frames`` and ``stale``, top ``frames``
+     - passes
    * - S3
      - The prefetcher hinted the next band's tiles before that band's start
        condition held, and so read source rows not yet written.
@@ -180,7 +182,7 @@ protocol models that ``make model`` checks.
      - A hint for band j+1 is sent only when band j+1 may start, and LEAD
        covers the deepest tile row that a hint can fetch.
      - top ``pacing``
-     - planned
+     - passes
    * - S4
      - An overdue hint with no victim took the tag match ahead of the
        coordinate in every cycle, and the coordinate, whose progress frees
@@ -188,8 +190,8 @@ protocol models that ``make model`` checks.
      - serious
      - A hint that finds no victim yields the tag match and restarts its wait,
        and never takes priority twice in a row without progress.
-     - lane ``overdue_hint``, pipeline model
-     - planned
+     - lane ``hintwait``, pipeline model
+     - passes
    * - S5
      - Two ring writes in consecutive ring cycles met a node that could hold
        only one access, and the second was lost without a response.
@@ -198,4 +200,4 @@ protocol models that ``make model`` checks.
        answered with BUSY in its own slot.
      - top ``workload`` (keyframe words back to back, one response each),
        top ``ring_reset``
-     - planned
+     - passes

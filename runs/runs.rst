@@ -35,3 +35,21 @@ T6   top    final, GDS      -217.9   -85,348    +10.2    36        3      67,768
 T7   top    final, GDS      -79.4    -51,362    +10.3    11        3      67,135     on L7, new top RTL (50,206 cells);
                                                                                       sign-off setup -32 ps; see T7.rst
 ===  =====  ==============  =======  =========  =======  ========  =====  =========  ==============================================
+
+Bench and model runs
+--------------------
+
+These runs changed the RTL or the specification. Each has a record.
+
+===  ================================  ==================================================
+run  what ran                          outcome
+===  ================================  ==================================================
+B1   first whole-design bench          6 of 10 runs passed; stale vertex rows and a ring
+                                       answer lost in a main reset fixed; see B1.rst
+B2   workload with monitors            2,697 to 3,578 samples per kcycle after five
+                                       prefetch and fill fixes; see B2.rst
+B3   lane bench and message model      live-line deadlock and late hints of an ended
+                                       frame fixed; see B3.rst
+B4   one-band frames in a row          walker reopened the frame before last; fixed by
+                                       the keyframe sequence; see B4.rst
+===  ================================  ==================================================
