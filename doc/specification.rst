@@ -415,6 +415,42 @@ rows up to 32(j + 1 + LEAD), so
 
 covers both planes. At D = 64 rows, LEAD = 4, which is the reset value.
 
+Protocol models
+~~~~~~~~~~~~~~~
+
+Two Murphi models check the tile cache protocol: one of the messages between
+the lane and the fill engine, one of the lane pipeline cycle by cycle. Run
+them with ``make model``. Their sizes, what they leave out and how to replay
+each rule are in the models' own notes beside them.
+
+The models settled these rules, which the sections above state:
+
+* A stale line takes no part in the tag match until its fill ends. Without
+  this, a prefetch still pending at frame N's end was matched by frame N+2.
+* The frame-end invalidation retires every hint of that parity still waiting
+  in the lane. Without this, a hint that found its victim only after the
+  frame's end installed a tile that frame N+2 would hit.
+* Locks are taken at the tag match (review R16). Locking only on entry to the
+  queue let a hint take the line of a hit held in the result register.
+* A hint that finds no victim yields the tag match and restarts its wait.
+  Keeping its priority starved the coordinate, which the liveness check found.
+
+The lane bench added one more. A demand miss may take a live line as its
+last resort, since with every unlocked line live nothing else frees one.
+
+Writing the models also fixed what the rules above had left open:
+
+* A line that a miss or a hint allocates is stamped with its requester's
+  segment.
+* A hint may take the tag match when no coordinate is there, when the
+  coordinate's result register is full, or when the coordinate misses with no
+  fetch credit or no legal victim.
+* Locks are released when the read issues, one edge before the banks are
+  read. This is safe only because a new fill reaches the banks two or more
+  cycles after its line is allocated.
+* A coordinate credit returns when the coordinate leaves the lane's input
+  buffer for the tag stage.
+
 Memories
 --------
 
