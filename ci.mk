@@ -119,3 +119,12 @@ ci:
 	done; \
 	echo "ci: all steps done in $$(( $$(date +%s) - start )) s"; \
 	echo "ci: $$total passed, 0 failed"
+
+# Whole sign-off of every level from a clean checkout, lane first
+.PHONY: signoff
+signoff: layout
+	@echo "signoff: eis_lane, every check"
+	@$(SIGNOFF) run signoff/eis_lane.toml -j $(THREADS) --out $(BUILD)/signoff/eis_lane
+	@echo "signoff: grassquit_eis, every check"
+	@$(SIGNOFF) run signoff/grassquit_eis.toml -j $(THREADS) --out $(BUILD)/signoff/grassquit_eis
+	@$(MAKE) --no-print-directory xcheck check-floorplan
