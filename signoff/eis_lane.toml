@@ -26,6 +26,12 @@ output_pct = [0, 55]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# Low bits of each sample
+[[allow]]
+what = "constant_output"
+names = ["sample_data[0]", "sample_data[1]", "sample_data[2]", "sample_data[3]", "sample_data[4]", "sample_data[5]"]
+reason = "a P010 sample carries its 10 bits in [15:6] and zeros in [5:0], as the interface description states"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/eis_lane.sdc"]
