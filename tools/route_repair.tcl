@@ -6,7 +6,12 @@ repair_clock_tree -max_slew 50 -max_skew 25 -extract_args [list -ext_model_file 
 
 # Repair setup and hold once more on extracted parasitics
 # The estimates before routing miss a few picoseconds on each path, so this restores the margins.
-# The flow drops its own margins before this step, so the level passes its hold margin under a name of its own.
-repair_routed_timing -hold_margin $::env(ROUTE_HOLD_MARGIN) -extract_args [list -ext_model_file $::env(RCX_RULES)]
+# The flow drops its own margins before this step, so the level passes its margins under names of its own.
+set setup_margin 0
+if {[info exists ::env(ROUTE_SETUP_MARGIN)]} {
+  set setup_margin $::env(ROUTE_SETUP_MARGIN)
+}
+repair_routed_timing -setup_margin $setup_margin -hold_margin $::env(ROUTE_HOLD_MARGIN) \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)]
 report_worst_slack -max
 report_worst_slack -min

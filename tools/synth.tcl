@@ -21,6 +21,10 @@ foreach lef $::env(SYNTH_LEF_FILES) {
 # Bar cells
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Give each constant output a tie cell of its own
+# The lane's six zero sample bits shared one tie net, which joined four of the top's nets through the lane's layout.
+set_tie_cells -per_port
+
 # Keep registers as written
 # The sign-off RTL check pairs registers by name, so none is joined, dropped or inverted.
 set_register_policy keep
