@@ -122,3 +122,10 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] 
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# Give the scan controls a shift cycle into the ring domain in the flow
+# The crossing bound holds them to one main cycle there in the flow, which left the ring node's 800 scan
+# enables 98 ps short after routing and stopped the repair from working on any other path.
+if {$mode eq "flow"} {
+  set_max_delay [expr {10 * $clk_period}] -ignore_clock_latency -from $main_scan_inputs -to [get_clocks ring_clk]
+}

@@ -34,6 +34,20 @@ T6   top    final, GDS      -217.9   -85,348    +10.2    36        3      67,768
                                                                                       setup -217 ps on the fill bus; see T6.rst
 T7   top    final, GDS      -79.4    -51,362    +10.3    11        3      67,135     on L7, new top RTL (50,206 cells);
                                                                                       sign-off setup -32 ps; see T7.rst
+T8   top    final, GDS      -127.9   -528       +10.4    15        0      67,489     on L7 rebuilt; fill relay, spaced stores;
+                                                                                      the ring's scan enables held repair; see T8.rst
+L8   lane   final, views    +36.2    0          +11.9    2,058     0      10,539     miss queue of 16 (25,740 cells); whole
+                                                                                      sign-off passes
+T9   top    final, GDS      +3.9     0          +10.2    20        0      70,583     on L8; flow's scan bound, 20 ps margin,
+                                                                                      reset delay; see T9.rst
+L9   lane   final, views    +40.9    0          +9.6     792       0      10,525     a tie cell for each constant output; whole
+                                                                                      sign-off passes
+T10  top    final, GDS      +6.0     0          +10.2    10        0      70,252     on L9; 40 ps margin before routing, none after;
+                                                                                      IR drop 1.20% with 20 um bumps
+T11  top    global route    -87.5    -13,465    +10.1    11        n/a    n/a        M8 and M9 straps at 6 um; fill bus to lane 1
+                                                                                      slower; stopped, grid put back
+T12  top    final, GDS      +15.4    0          +10.2    10        0      70,249     on L9; 15 ps margin after routing, 20 um
+                                                                                      bumps; whole sign-off; see T12.rst
 ===  =====  ==============  =======  =========  =======  ========  =====  =========  ==============================================
 
 Bench and model runs

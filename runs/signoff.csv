@@ -4,15 +4,33 @@ eis_lane,bench_samples_per_kcycle,3598
 eis_lane,bench_tiles_fetched,654
 eis_lane,bench_window_end_ns,49349
 eis_lane,bench_window_start_ns,25447
-eis_lane,cell_area_um2,4855.66
+eis_lane,cell_area_um2,4842.25
 eis_lane,core_area_um2,12830.9
 eis_lane,die_area_um2,13080
 eis_lane,excepted_endpoints,8
 eis_lane,exceptions,3
-eis_lane,hold_slack_ns,0.012103
+eis_lane,hold_slack_ns,0.011114
 eis_lane,period_ns,1
-eis_lane,power_mw,45.6619
-eis_lane,setup_slack_ns,0.044733
-eis_lane,synth_cells,25740
+eis_lane,power_mw,45.7612
+eis_lane,setup_slack_ns,0.047929
+eis_lane,synth_cells,25739
 eis_lane,timed_endpoints,29184
-eis_lane,wire_length_um,257574
+eis_lane,wire_length_um,251373
+grassquit_eis,bench_demand_misses,5
+grassquit_eis,bench_samples_per_kcycle,3598
+grassquit_eis,bench_tiles_fetched,654
+grassquit_eis,bench_window_end_ns,49349
+grassquit_eis,bench_window_start_ns,25447
+grassquit_eis,cell_area_um2,10707.6
+grassquit_eis,core_area_um2,90105.2
+grassquit_eis,die_area_um2,90998.5
+grassquit_eis,excepted_endpoints,1560
+grassquit_eis,exceptions,12
+grassquit_eis,hold_slack_ns,0.009852
+grassquit_eis,max_delays_ns,11
+grassquit_eis,period_ns,1
+grassquit_eis,power_mw,246.085
+grassquit_eis,setup_slack_ns,0.032295
+grassquit_eis,synth_cells,50426
+grassquit_eis,timed_endpoints,47271
+grassquit_eis,wire_length_um,967181

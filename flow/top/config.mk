@@ -54,7 +54,9 @@ export SCAN_CHAIN_FIRST = 32
 # Repair
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/dont_use.tcl
 export TNS_END_PERCENT = 100
-export SETUP_SLACK_MARGIN = 0
+# Aim past the clock before routing: the routed wires cost the long links across the corridor more
+# than the estimates do.
+export SETUP_SLACK_MARGIN = 40
 export HOLD_SLACK_MARGIN = 10
 
 # Clock tree
@@ -64,7 +66,7 @@ export HOLD_SLACK_MARGIN = 10
 # with the port budgets counted from the tree.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/top/clock_trunk.tcl
 export CLOCK_BALANCE_TCL = $(PROJECT_ROOT)/flow/top/clock_balance.tcl
-export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_repair.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/top/post_cts.tcl
 export PROJECT_SDC = $(PROJECT_ROOT)/constraints/grassquit_eis.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 
@@ -72,6 +74,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top/global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/route_repair.tcl
 export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+# Keep setup margin through the last repair: its own extraction read 4 to 6 ps where sign-off read -0.9 ps.
+export ROUTE_SETUP_MARGIN = 15
 
 # Final report
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.

@@ -67,10 +67,14 @@ set columns [list \
 if {[lindex $columns 2 0] + $store_width > $west_end} {
   utl::error FLW 932 "The stores reach past the west region, which ends at [format %.3f $west_end]."
 }
+
+# Leave four rows between the two stores of a column
+# Flush stores left an M4 spacing fault at the seam on the pin side of each lower store.
+set seam 1.08
 set index 0
 foreach inst $stores {
   lassign [lindex $columns [expr {$index / 2}]] x orientation
-  set y [expr {$core_uy - (1 + $index % 2) * $store_height}]
+  set y [expr {$core_uy - (1 + $index % 2) * $store_height - ($index % 2) * $seam}]
   puts "Store $index: [$inst getName] at [format %.3f $x] [format %.3f $y] $orientation"
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   incr index
