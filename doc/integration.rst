@@ -155,14 +155,25 @@ positions, and not over the whole of its M9 straps, so the chip's bump plan
 must land on exactly these points. The block's static IR drop limit of 3% per
 rail assumes them.
 
-==========  ========  =================  =================
-bump        net       x on M9 (um)       y on M9 (um)
-==========  ========  =================  =================
-1           VDD       from the layout    from the layout
-2           VSS       from the layout    from the layout
-==========  ========  =================  =================
+The routed top (run T12) is fed from 245 bumps, each an 8 um pad on the M9
+straps, at a 20 um pitch. Each bump is given as three feed points along
+its strap, which is how the sign-off command's IR analysis takes them. The
+script ``flow/top/bump_points.py`` writes their positions from the routed
+top's DEF, and the top's sign-off configuration holds them as
+``[power] sources``:
 
-.. note::
+.. code-block:: sh
 
-   The top level's power grid script places the bump points. This table is
-   filled in from the first routed top, with one row for each point.
+   python3 flow/top/bump_points.py build/grassquit_eis/final/grassquit_eis.def
+
+=======  ==========================================================
+net      feed
+=======  ==========================================================
+VDD      bumps on its 35 M9 straps, at a 20 um pitch over the die
+VSS      bumps on its 35 M9 straps, at a 20 um pitch over the die
+=======  ==========================================================
+
+The chip's bump plan must land on these positions. Fed so, the top's grid
+drops at most 1.20% away from the lanes. The sign-off analysis draws each
+lane's whole current at one node at the lane's centre, where it reads 3.48%,
+which is listed as open.
