@@ -2,6 +2,8 @@
 
 include tools/equivalence.mk
 include tools/simulation.mk
+include timing.mk
+-include eco.mk
 
 .PHONY: ci xcheck xcheck-bad signoff-lane-function signoff-top-function check-place-lane check-place-top check-place-bad \
         early-lane early-top
@@ -127,4 +129,4 @@ signoff: layout
 	@$(SIGNOFF) run signoff/eis_lane.toml -j $(THREADS) --out $(BUILD)/signoff/eis_lane
 	@echo "signoff: grassquit_eis, every check"
 	@$(SIGNOFF) run signoff/grassquit_eis.toml -j $(THREADS) --out $(BUILD)/signoff/grassquit_eis
-	@$(MAKE) --no-print-directory xcheck check-floorplan
+	@$(MAKE) --no-print-directory xcheck check-floorplan scan-shift-lane scan-shift-top flat-timing vt-share
