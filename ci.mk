@@ -5,7 +5,7 @@ include tools/simulation.mk
 include timing.mk
 -include eco.mk
 
-.PHONY: ci xcheck xcheck-bad signoff-lane-function signoff-top-function check-place-lane check-place-top check-place-bad \
+.PHONY: ci xcheck xcheck-bad bench-probes bench-probes-bad signoff-lane-function signoff-top-function check-place-lane check-place-top check-place-bad \
         early-lane early-top
 
 SIGNOFF ?= signoff
@@ -106,8 +106,46 @@ xcheck-bad: $(XCHECK)/files.f
 	@grep -q "unknown control output" $(XCHECK)/xcheck_bad.log || { echo "xcheck-bad: no unknown output reported"; exit 1; }
 	@echo "xcheck-bad: the check failed, as it must"
 
+# Bench checks that read nets inside the design, from an RTL build with probes
+PROBES := $(BUILD)/probes
+PROBE_RUNS := offsets workload
+
+$(PROBES)/Vtb_grassquit_eis: $(TOP_RTL) $(wildcard rtl/macros/*.sv) $(wildcard tb/*.sv)
+	@echo "bench-probes: building the top bench with its internal probes"
+	@mkdir -p $(PROBES)
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -DEIS_PROBES --top-module tb_grassquit_eis \
+	  --Mdir $(PROBES) -j $(THREADS) $(TOP_RTL) $(sort $(wildcard rtl/macros/*.sv)) \
+	  tb/eis_axi_memory.sv tb/eis_ring_master.sv tb/eis_sample_sink.sv tb/tb_grassquit_eis.sv \
+	  > $(PROBES)/build.log 2>&1 || { tail -20 $(PROBES)/build.log; exit 1; }
+
+# Run one probed bench run and judge its last line
+# $(1) run, $(2) plusargs, $(3) log
+probe_run = $(PROBES)/Vtb_grassquit_eis +test=$(1) +period_ns=1 $(2) > $(3) 2>&1; \
+  test "$$(grep -v '^- ' $(3) | tail -1)" = "BENCH PASS" && ! grep -q "BENCH FAIL\|not measured" $(3)
+
+bench-probes: $(PROBES)/Vtb_grassquit_eis
+	@for run in $(PROBE_RUNS); do \
+	  if $(call probe_run,$$run,,$(PROBES)/$$run.log); then \
+	    echo "bench-probes: $$run passed"; grep -h "^FIGURE" $(PROBES)/$$run.log | grep -v "window_\|samples_per" | sed 's/^/  /'; \
+	  else \
+	    grep -h "BENCH FAIL\|not measured" $(PROBES)/$$run.log | head -5; echo "bench-probes: $$run failed, see $(PROBES)/$$run.log"; exit 1; \
+	  fi; \
+	done
+
+# Show the probed checks failing on a wrong expectation
+bench-probes-bad: $(PROBES)/Vtb_grassquit_eis
+	@echo "bench-probes-bad: offsets with 13 cycles expected at the port and a staging limit of 50%"
+	@if $(call probe_run,offsets,+hit_latency=13 +staging_limit_pct=50,$(PROBES)/offsets_bad.log); then \
+	  echo "bench-probes-bad: the checks passed a wrong expectation"; exit 1; \
+	fi
+	@grep -h "BENCH FAIL" $(PROBES)/offsets_bad.log | head -3 | cut -c1-140
+	@for kind in "hit_latency\|latency" "staging"; do \
+	  grep "BENCH FAIL" $(PROBES)/offsets_bad.log | grep -q -i "$$kind" || { echo "bench-probes-bad: no failure for '$$kind'"; exit 1; }; \
+	done
+	@echo "bench-probes-bad: the checks failed, as they must"
+
 # Every check of a landing, in order
-CI_STEPS := xcheck xcheck-bad signoff-lane-function signoff-top-function place-lane check-place-lane check-place-bad \
+CI_STEPS := xcheck xcheck-bad bench-probes bench-probes-bad signoff-lane-function signoff-top-function place-lane check-place-lane check-place-bad \
   $(EQUIVALENCE_LANE) early-lane lane-abstract place-top check-place-top early-top check-floorplan check-floorplan-bad
 
 ci:

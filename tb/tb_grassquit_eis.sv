@@ -205,6 +205,195 @@ module tb_grassquit_eis;
   int error_beats_at_reset = 0;
   int stale_beats_at_reset = 0;
 
+  // Probe expectations, which a plusarg can move to see each check fail
+  int hit_latency_top = 14;
+  int hit_latency_lane = 12;
+  int staging_limit_pct = 100;
+
+  // Tile fetches by lane and segment
+  int seg_done [4];
+  int seg_now [4];
+  logic [1:0] seg_code [4];
+  int seg_fetches [MAX_FRAMES];
+  int seg_refetches [MAX_FRAMES];
+  int later_refetches [MAX_FRAMES];
+  int other_lane_fetches [MAX_FRAMES];
+  int demand_by_segment [4][int];
+  int fetch_segment [longint];
+  int fetch_lanes [longint];
+  longint first_fetch_cycle [MAX_FRAMES] = '{default: -1};
+
+  // Hit latency on lanes 0 and 3
+  longint launch_cycle [4][$];
+  longint lane_out_launch [4][$];
+  longint lane_out_cycle [4][$];
+  longint last_fill [4] = '{default: -1};
+  longint last_held [4] = '{default: -1};
+  int top_latency_min [4] = '{default: 1000};
+  int top_latency_hits [4];
+  int lane_latency_min [4] = '{default: 1000};
+
+  // Staging port
+  longint staging_busy = 0;
+  longint staging_writes = 0;
+  bit staging_measured = 0;
+
+  task automatic clear_probes();
+    for (int lane = 0; lane < 4; lane++) begin
+      seg_done[lane] = 0;
+      seg_now[lane] = 0;
+      seg_code[lane] = 2'd0;
+      launch_cycle[lane].delete();
+      lane_out_launch[lane].delete();
+      lane_out_cycle[lane].delete();
+    end
+    fetch_segment.delete();
+    fetch_lanes.delete();
+  endtask
+
+  // Place a fetch in a segment by its two-bit code and the latest launched coordinate
+  // A fetch serves the tag stage's segment or the next one, and the tag stage is at most one
+  // segment behind the launch register, so the code is one below, equal to or one above.
+  task automatic fetch_seg(input int lane, input logic [1:0] code, output int segment);
+    logic [1:0] delta;
+    delta = code - seg_code[lane];
+    if (delta == 2'd2) begin
+      fail($sformatf("lane %0d fetches for segment code %0d while launching code %0d", lane, code,
+                     seg_code[lane]));
+    end
+    segment = (delta == 2'd3) ? seg_now[lane] - 1 : seg_now[lane] + int'(delta);
+  endtask
+
+  function automatic int segment_frame(input int segment);
+    int first;
+    first = 0;
+    for (int frame = 0; frame < frame_count; frame++) begin
+      first += 2 * frame_stripes(frame) * int'(frame_field(frame, FIELD_GEOMETRY) >> 8);
+      if (segment < first) begin
+        return frame;
+      end
+    end
+    return frame_count - 1;
+  endfunction
+
+  // Count a tile fetch by its lane, segment and frame
+  task automatic note_fetch(input int lane, input int segment, input bit demand, input bit plane,
+                            input logic [8:0] tile_x, input logic [8:0] tile_y);
+    longint tile;
+    longint lane_tile;
+    int frame;
+    frame = segment_frame(segment);
+    tile = (longint'(frame) << 20) | (longint'(plane) << 18) | (longint'(tile_x) << 9) | longint'(tile_y);
+    lane_tile = (longint'(lane) << 32) | tile;
+    seg_fetches[frame]++;
+    if (first_fetch_cycle[frame] < 0) begin
+      first_fetch_cycle[frame] = cycle;
+    end
+    if (demand) begin
+      demand_by_segment[lane][segment]++;
+    end
+    if (fetch_segment.exists(lane_tile)) begin
+      if (fetch_segment[lane_tile] == segment) begin
+        seg_refetches[frame]++;
+        if (seg_refetches[frame] <= 4) begin
+          $display("lane %0d fetches tile (%0d, %0d) of plane %0d again in segment %0d at cycle %0d, %s",
+                   lane, tile_x, tile_y, plane, segment, cycle, demand ? "demand" : "prefetch");
+        end
+      end else begin
+        later_refetches[frame]++;
+      end
+    end else if (fetch_lanes.exists(tile)) begin
+      other_lane_fetches[frame]++;
+    end
+    fetch_segment[lane_tile] = segment;
+    fetch_lanes[tile] = 1;
+  endtask
+
+  // Follow one lane's launches, fetches, fills and samples
+  task automatic probe_lane(input int lane, input bit launch, input bit last, input logic [1:0] code,
+                            input bit fetch, input logic [1:0] request_code, input bit demand,
+                            input bit plane, input logic [8:0] tile_x, input logic [8:0] tile_y,
+                            input bit fill, input bit lane_out, input bit port_out, input bit ready);
+    int latency;
+    int segment;
+    if (fetch) begin
+      fetch_seg(lane, request_code, segment);
+      note_fetch(lane, segment, demand, plane, tile_x, tile_y);
+    end
+    if (launch) begin
+      seg_now[lane] = seg_done[lane];
+      seg_code[lane] = code;
+      if (last) begin
+        seg_done[lane]++;
+      end
+      launch_cycle[lane].push_back(cycle);
+    end
+    if (fill) begin
+      last_fill[lane] = cycle;
+    end
+    if (!ready) begin
+      last_held[lane] = cycle;
+    end
+
+    // Time each coordinate from launch to the lane's output and to the port
+    if (lane_out && launch_cycle[lane].size() != 0) begin
+      lane_out_launch[lane].push_back(launch_cycle[lane].pop_front());
+      lane_out_cycle[lane].push_back(cycle);
+    end
+    if (port_out && lane_out_launch[lane].size() != 0) begin
+      longint launched;
+      longint lane_cycle;
+      launched = lane_out_launch[lane].pop_front();
+      lane_cycle = lane_out_cycle[lane].pop_front();
+      if (last_fill[lane] < launched && last_held[lane] < launched) begin
+        latency = int'(cycle - launched) + 1;
+        if (latency < top_latency_min[lane]) begin
+          top_latency_min[lane] = latency;
+          top_latency_hits[lane] = 0;
+        end
+        if (latency == top_latency_min[lane]) begin
+          top_latency_hits[lane]++;
+        end
+        if (int'(lane_cycle - launched) < lane_latency_min[lane]) begin
+          lane_latency_min[lane] = int'(lane_cycle - launched);
+        end
+      end
+    end
+  endtask
+
+`ifdef EIS_PROBES
+  // Internal probes
+  // The sign-off bench may reach no net inside the design, so these build only with EIS_PROBES.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      clear_probes();
+    end else begin
+      probe_lane(0, dut.coord_valid[0], dut.coord_last[0], dut.coord_seg[0], dut.fetch_valid[0],
+                 dut.u_lane0.u_cache.request_seg, dut.fetch_demand[0], dut.fetch_plane[0],
+                 dut.fetch_tile_x[0], dut.fetch_tile_y[0], dut.u_lane0.fill_valid,
+                 dut.lane_sample_valid[0], sample_valid[0] && sample_ready[0], sample_ready[0]);
+      probe_lane(1, dut.coord_valid[1], dut.coord_last[1], dut.coord_seg[1], dut.fetch_valid[1],
+                 dut.u_lane1.u_cache.request_seg, dut.fetch_demand[1], dut.fetch_plane[1],
+                 dut.fetch_tile_x[1], dut.fetch_tile_y[1], dut.u_lane1.fill_valid,
+                 dut.lane_sample_valid[1], sample_valid[1] && sample_ready[1], sample_ready[1]);
+      probe_lane(2, dut.coord_valid[2], dut.coord_last[2], dut.coord_seg[2], dut.fetch_valid[2],
+                 dut.u_lane2.u_cache.request_seg, dut.fetch_demand[2], dut.fetch_plane[2],
+                 dut.fetch_tile_x[2], dut.fetch_tile_y[2], dut.u_lane2.fill_valid,
+                 dut.lane_sample_valid[2], sample_valid[2] && sample_ready[2], sample_ready[2]);
+      probe_lane(3, dut.coord_valid[3], dut.coord_last[3], dut.coord_seg[3], dut.fetch_valid[3],
+                 dut.u_lane3.u_cache.request_seg, dut.fetch_demand[3], dut.fetch_plane[3],
+                 dut.fetch_tile_x[3], dut.fetch_tile_y[3], dut.u_lane3.fill_valid,
+                 dut.lane_sample_valid[3], sample_valid[3] && sample_ready[3], sample_ready[3]);
+    end
+    if (dut.u_datapath.u_fill_engine.u_staging.u_ram.ce_in === 1'b1) begin
+      staging_busy++;
+      if (dut.u_datapath.u_fill_engine.u_staging.u_ram.we_in === 1'b1) begin
+        staging_writes++;
+      end
+    end
+  end
+`endif
+
   // Clocks
   initial begin
     clk = 0;
@@ -673,6 +862,166 @@ module tb_grassquit_eis;
     u_ring.read_check(REG_KF_CREDIT, 32'd128, "KF_CREDIT when idle");
   endtask
 
+  // Report tiles fetched again, by lane and segment, for each frame
+  task automatic report_refetches(input bit quiet);
+`ifdef EIS_PROBES
+    int total;
+    int seen;
+    total = 0;
+    seen = 0;
+    for (int frame = 0; frame < frame_count; frame++) begin
+      $display("frame %0d: %0d tiles fetched, %0d of them already fetched by another lane", frame,
+               seg_fetches[frame], other_lane_fetches[frame]);
+      $display("frame %0d: %0d fetched again within one segment of a lane, %0d again in a later segment", frame,
+               seg_refetches[frame], later_refetches[frame]);
+      $display("FIGURE segment_refetches_frame%0d %0d", frame, seg_refetches[frame]);
+      total += seg_refetches[frame];
+      seen += seg_fetches[frame];
+    end
+
+    // Once AXI is quiet, every fetch that a lane sent has reached the memory
+    if (quiet && seen != u_memory.tiles - tiles_at_reset) begin
+      fail($sformatf("the lanes sent %0d fetches, the memory saw %0d tiles", seen, u_memory.tiles - tiles_at_reset));
+    end
+    if (total != 0) begin
+      fail($sformatf("%0d tiles fetched twice within one segment of one lane", total));
+    end
+`else
+    $display("tiles fetched again within a segment not measured: this build has no internal probes");
+`endif
+  endtask
+
+  // Report the shortest launch-to-port time of a hit on lanes 0 and 3
+  task automatic report_hit_latency();
+`ifdef EIS_PROBES
+    int lanes [2] = '{0, 3};
+    foreach (lanes[i]) begin
+      int lane;
+      lane = lanes[i];
+      if (top_latency_hits[lane] == 0) begin
+        fail($sformatf("lane %0d: no coordinate reached the port without a fill or backpressure", lane));
+        continue;
+      end
+      $display("lane %0d: hit latency %0d cycles to the port, %0d inside the lane, seen %0d times",
+               lane, top_latency_min[lane], lane_latency_min[lane], top_latency_hits[lane]);
+      $display("FIGURE hit_latency_top_lane%0d %0d", lane, top_latency_min[lane]);
+      if (top_latency_min[lane] != hit_latency_top) begin
+        fail($sformatf("lane %0d: hit latency %0d cycles from launch to port, expected %0d", lane,
+                       top_latency_min[lane], hit_latency_top));
+      end
+      if (lane_latency_min[lane] != hit_latency_lane) begin
+        fail($sformatf("lane %0d: hit latency %0d cycles inside the lane, expected %0d", lane,
+                       lane_latency_min[lane], hit_latency_lane));
+      end
+    end
+`else
+    $display("hit latency not measured: this build has no internal probes");
+`endif
+  endtask
+
+  // Measure the staging port's busy share over the luma and chroma halves of a frame's first band
+  task automatic measure_staging(input int frame);
+`ifdef EIS_PROBES
+    longint start;
+    longint luma_end;
+    longint chroma_end;
+    longint busy_start;
+    longint busy_luma;
+    longint busy_chroma;
+    longint writes_start;
+    longint beats_start;
+    int luma_samples;
+    luma_samples = 2048 * frame_stripes(frame);
+    while (first_fetch_cycle[frame] < 0) begin
+      @(posedge clk);
+    end
+    start = cycle;
+    busy_start = staging_busy;
+    writes_start = staging_writes;
+    beats_start = longint'(u_memory.beats);
+    for (int lane = 0; lane < 4; lane++) begin
+      while (lane_index(lane) < frame_start[frame][lane] + luma_samples) begin
+        @(posedge clk);
+      end
+    end
+    luma_end = cycle;
+    busy_luma = staging_busy - busy_start;
+    for (int lane = 0; lane < 4; lane++) begin
+      while (lane_index(lane) < frame_start[frame][lane] + luma_samples * 3 / 2) begin
+        @(posedge clk);
+      end
+    end
+    chroma_end = cycle;
+    busy_chroma = staging_busy - busy_start - busy_luma;
+    $display("frame %0d: staging port busy %0d of %0d luma cycles and %0d of %0d chroma cycles", frame,
+             busy_luma, luma_end - start, busy_chroma, chroma_end - luma_end);
+    $display("frame %0d: %0d of %0d beats staged over the band", frame, staging_writes - writes_start,
+             longint'(u_memory.beats) - beats_start);
+    $display("FIGURE staging_busy_luma_pct %0d", busy_luma * 100 / (luma_end - start));
+    $display("FIGURE staging_busy_chroma_pct %0d", busy_chroma * 100 / (chroma_end - luma_end));
+    if (busy_luma * 100 >= longint'(staging_limit_pct) * (luma_end - start)) begin
+      fail($sformatf("staging port busy %0d of %0d cycles in the luma half, limit %0d%%", busy_luma,
+                     luma_end - start, staging_limit_pct));
+    end
+    if (busy_chroma * 100 >= longint'(staging_limit_pct) * (chroma_end - luma_end)) begin
+      fail($sformatf("staging port busy %0d of %0d cycles in the chroma half, limit %0d%%", busy_chroma,
+                     chroma_end - luma_end, staging_limit_pct));
+    end
+`else
+    $display("staging port busy share not measured: this build has no internal probes");
+`endif
+    staging_measured = 1;
+  endtask
+
+  // Report demand misses by lane and segment
+  task automatic report_segment_demand();
+`ifdef EIS_PROBES
+    int histogram [int];
+    int worst;
+    int worst_lane;
+    int worst_segment;
+    int after_first;
+    int band_segments;
+    string line;
+    worst = 0;
+    worst_lane = 0;
+    worst_segment = 0;
+    after_first = 0;
+    band_segments = 2 * frame_stripes(0);
+    for (int lane = 0; lane < 4; lane++) begin
+      line = "";
+      for (int segment = 0; segment <= seg_done[lane]; segment++) begin
+        int count;
+        count = demand_by_segment[lane].exists(segment) ? demand_by_segment[lane][segment] : 0;
+        line = {line, $sformatf(" %0d", count)};
+        histogram[count]++;
+        if (count > worst) begin
+          worst = count;
+          worst_lane = lane;
+          worst_segment = segment;
+        end
+        if (segment % band_segments != 0) begin
+          after_first += count;
+        end
+      end
+      $display("lane %0d: demand misses in segments 0 to %0d:%s", lane, seg_done[lane], line);
+    end
+    foreach (histogram[count]) begin
+      $display("segments with %0d demand misses: %0d", count, histogram[count]);
+    end
+    $display("most demand misses in one segment: %0d, lane %0d segment %0d", worst, worst_lane, worst_segment);
+    $display("FIGURE demand_misses_worst_segment %0d", worst);
+    $display("FIGURE demand_misses_after_first_segment %0d", after_first);
+
+    // Hints keep every later segment of a band free of demand misses
+    if (after_first != 0) begin
+      fail($sformatf("%0d demand misses after the first segment of a band", after_first));
+    end
+`else
+    $display("demand misses per segment not measured: this build has no internal probes");
+`endif
+  endtask
+
   task automatic finish_run();
     wait_cycles(10);
     if (total_errors() == 0) begin
@@ -759,6 +1108,8 @@ module tb_grassquit_eis;
     u_ring.read_check(REG_KF_CREDIT, 32'(128 - int'(frame_field(0, FIELD_KEYFRAMES))), "KF_CREDIT in mid-band");
     $display("tiles seen on AXI %0d, fetched again within %0d cycles %0d", u_memory.tiles,
              u_memory.refetch_window, u_memory.refetches);
+    report_segment_demand();
+    report_refetches(0);
   endtask
 
   task automatic run_frames(input int first, input int last);
@@ -1042,6 +1393,9 @@ module tb_grassquit_eis;
     if (!$value$plusargs("max_errors=%d", max_errors)) begin
       max_errors = 10;
     end
+    void'($value$plusargs("hit_latency=%d", hit_latency_top));
+    void'($value$plusargs("lane_hit_latency=%d", hit_latency_lane));
+    void'($value$plusargs("staging_limit_pct=%d", staging_limit_pct));
     case (test_name)
       "workload": begin
         ring_offset_ns = 3.3;
@@ -1086,7 +1440,15 @@ module tb_grassquit_eis;
       "offsets": begin
         u_memory.refetch_window = 2800;
         configure();
+        fork
+          measure_staging(0);
+        join_none
         run_frames(0, frame_count - 1);
+        if (!staging_measured) begin
+          fail("the staging port's busy share was never measured");
+        end
+        report_refetches(1);
+        report_hit_latency();
       end
       "edges": run_edges();
       "frames": begin
