@@ -69,15 +69,15 @@ early-top: $(TOP)/results/3_place.def
 	@$(SIGNOFF) run signoff/grassquit_eis.toml --early $(TOP)/results/3_place.def -j $(THREADS) \
 	  --out $(BUILD)/signoff/grassquit_eis.early
 
-# Sign-off of the lock, the design description, the bench and its mutants
+# Sign-off of the lock, the design description, the bench, its mutants and coverage
 signoff-lane-function:
-	@echo "signoff-lane-function: lock, design, bench and mutants of eis_lane"
-	@$(SIGNOFF) run signoff/eis_lane.toml --only lock,design,bench,mutants -j $(THREADS) \
+	@echo "signoff-lane-function: lock, design, bench, mutants and coverage of eis_lane"
+	@$(SIGNOFF) run signoff/eis_lane.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
 	  --out $(BUILD)/signoff/eis_lane.function
 
 signoff-top-function:
-	@echo "signoff-top-function: lock, design, bench and mutants of grassquit_eis"
-	@$(SIGNOFF) run signoff/grassquit_eis.toml --only lock,design,bench,mutants -j $(THREADS) \
+	@echo "signoff-top-function: lock, design, bench, mutants and coverage of grassquit_eis"
+	@$(SIGNOFF) run signoff/grassquit_eis.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
 	  --out $(BUILD)/signoff/grassquit_eis.function
 
 # Four-state reset check of the top: no control output unknown after reset

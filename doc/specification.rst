@@ -678,6 +678,24 @@ corridor               about 30 um      the top's east-west signals on M4 and M6
 die                    640 x 130 um     lane height and corridor, with edge margin
 =====================  ===============  =============================================
 
+The RTL is frozen at commit 3541e22, whose RTL both signed-off layouts were
+built from. From then on an RTL change needs a reason from a report, a review
+finding or a failing test, and the record of the run that follows names it.
+The freeze fixes the outline of each level that the lane's 52% starting
+utilization gives. ``scripts/outline.py`` computes it from the synthesized
+netlist.
+
+=====  ====================  ====================  ==============================
+level  die                   core                  derivation
+=====  ====================  ====================  ==============================
+lane   134.568 x 97.200 um   133.488 x 96.120 um   eight banks and 25,740 cells
+                                                   with taps at 52.4% of the core
+                                                   less the banks
+top    697.788 x 130.410 um  696.708 x 129.330 um  the lane row of four lanes and
+                                                   three 8 um channels, the top's
+                                                   own region and the corridor
+=====  ====================  ====================  ==============================
+
 Lanes route on M1 to M6 only, and the top routes over them on M7, which runs
 north-south. East-west top wiring therefore stays in the corridor, which is
 the strip's binding resource. The table counts the signals that cross the
