@@ -34,8 +34,9 @@ protocol models that ``make model`` checks.
        stalled, and ahead of it after 16 cycles of waiting. The fill engine
        serves demand requests first.
      - top ``workload`` with 400-cycle latency (throughput, demand misses per
-       segment), pipeline model
-     - passes (3,579 samples per kcycle, 4 demand misses in 654 tiles)
+       segment in ``make bench-probes``), pipeline model
+     - passes (3,598 samples per kcycle, 5 demand misses in 654 tiles, at
+       most 3 in a segment, none after a band's first segment)
    * - R2
      - Hinting a whole segment needs 40 lines at identity and 42 at the change
        to chroma, so hints evicted live tiles, which came back as demand
@@ -43,9 +44,11 @@ protocol models that ``make model`` checks.
      - serious
      - Hints go one tile row at a time. A victim is an invalid line or a dead
        unlocked one, and otherwise the hint waits with its credit held.
-     - top ``offsets`` (identity, shifts of 1, 14 and 15, 5 degree roll),
-       message model
-     - partly (no refetch at 8K; one-stripe frames fetch band-edge tiles again)
+     - top ``offsets`` (identity, shifts of 1, 14 and 15, 5 degree roll) and
+       ``workload``, tiles fetched twice within one segment of a lane counted
+       by ``make bench-probes``, message model
+     - passes (none in any frame; the 84 tiles that one-stripe frames fetch
+       again were first fetched by a neighbouring lane)
    * - R3
      - Lane 0 starts frame N+1 while lane 3 finishes frame N. One register set
        sends one of them to the wrong buffer, and a cached tile of frame N
@@ -94,9 +97,10 @@ protocol models that ``make model`` checks.
      - Latency is defined from the lane's input register to its output
        register, 12 cycles, and 14 from the interpolator to the port. No link
        gains a register.
-     - lane ``latency``, latency assertion on lanes 0 and 3 in the top bench,
-       RTL and netlist
-     - partly (lane 12 cycles measured; the top links by structure only)
+     - lane ``latency``; top ``offsets`` in ``make bench-probes`` times lanes
+       0 and 3 from launch to port
+     - partly (14 cycles at the top and 12 in the lane, measured on the RTL;
+       the sign-off bench reaches no internal net, so no netlist run)
    * - R9
      - The utilization measure was undefined, and one lane gave 41%, 52% or
        64% by different measures.
@@ -110,8 +114,9 @@ protocol models that ``make model`` checks.
        was 87% busy over a band and 112% in the chroma half.
      - serious
      - Beats of the head tile that arrive in order bypass the port.
-     - top ``offsets`` (port busy share per half)
-     - open (the staging port share is not visible at the ports)
+     - top ``offsets`` identity frame in ``make bench-probes`` (port busy
+       share per half, on the RTL)
+     - passes (luma half 55%, chroma half 90%, of one-stripe frames)
    * - R11
      - With a synchronous reset, ARVALID stayed high for a cycle into reset,
        and late responses could land in freed slots.
