@@ -48,6 +48,12 @@ T11  top    global route    -87.5    -13,465    +10.1    11        n/a    n/a   
                                                                                       slower; stopped, grid put back
 T12  top    final, GDS      +15.4    0          +10.2    10        0      70,249     on L9; 15 ps margin after routing, 20 um
                                                                                       bumps; whole sign-off; see T12.rst
+T13  top    global route    -223.0   -22,897    n/a      27        n/a    n/a        M8 at 5.2 um, M7 pair over each lane,
+                                                                                      trunk end buffer removed; see T16.rst
+T14  top    global route    -112.7   -11,123    n/a      17        n/a    n/a        T12 grid, trunk end buffer removed;
+                                                                                      see T16.rst
+T15  top    global route    +63.1    0          n/a      10        n/a    n/a        T12 repeated; same as T12 at global route
+T16  top    final, GDS      +17.7    0          +10.2    21        0      70,180     T13 grid, trunk as T12; see T16.rst
 ===  =====  ==============  =======  =========  =======  ========  =====  =========  ==============================================
 
 Bench and model runs

@@ -14,8 +14,9 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Straps on M7 over everything, M8 and M9 above
+# M8 carries no signals, so its straps stand close: each M7 strap then meets the supply every 5.2 um.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -35,3 +36,11 @@ add_pdn_connect -grid memories -layers {M4 M5}
 # Lanes: their M6 supply pins meet the M7 straps
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells eis_lane -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# Put a strap pair over each lane's centre
+# The drop analysis draws a lane's whole current at its centre, from each M6 pin shape there.
+set lane_master [[ord::get_db] findMaster eis_lane]
+set lane_centre [expr {[ord::dbu_to_microns [$lane_master getWidth]] / 2.0}]
+add_pdn_stripe -grid lanes -layer M7 -width 1.088 -spacing 0.544 -pitch 10.0 -offset [expr {$lane_centre - 0.816}] \
+  -number_of_straps 1
+add_pdn_connect -grid lanes -layers {M7 M8}
