@@ -3,7 +3,7 @@
 include tools/equivalence.mk
 include tools/simulation.mk
 include timing.mk
--include eco.mk
+include eco.mk
 
 .PHONY: ci xcheck xcheck-bad bench-probes bench-probes-bad signoff-lane-function signoff-top-function check-place-lane check-place-top check-place-bad \
         early-lane early-top
@@ -168,3 +168,8 @@ signoff: layout
 	@echo "signoff: grassquit_eis, every check"
 	@$(SIGNOFF) run signoff/grassquit_eis.toml -j $(THREADS) --out $(BUILD)/signoff/grassquit_eis
 	@$(MAKE) --no-print-directory xcheck check-floorplan scan-shift-lane scan-shift-top flat-timing vt-share
+	@$(MAKE) --no-print-directory eco
+	@echo "signoff: eis_lane after the kit-update ECO, every check"
+	@$(SIGNOFF) run signoff/eis_lane_eco.toml -j $(THREADS) --out $(BUILD)/signoff/eis_lane_eco
+	@echo "signoff: grassquit_eis after the kit-update ECO, every check"
+	@$(SIGNOFF) run signoff/grassquit_eis_eco.toml -j $(THREADS) --out $(BUILD)/signoff/grassquit_eis_eco
