@@ -20,3 +20,6 @@ ORFS_TOOL_ARGS = OPENROAD_EXE=$(LAYPNR_EXE) NUM_CORES=$(THREADS) CTS_SKEW_ARGS='
 # Simulation and equivalence
 POPPY ?= poppy
 EQCHECK ?= eqcheck
+
+# Repair on extracted wires after the ECO's reroute, an option of the place-and-route tool's own
+ECO_ROUTED_REPAIR_TCL = $(CURDIR)/tools/eco_route_repair.tcl
