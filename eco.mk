@@ -16,7 +16,10 @@ eco_libs = $(foreach vt,$(VTS),$(ECO_KIT)/lib/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211
   $(ECO_KIT)/lib/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
 
 # Repair margins of the ECO, in ps
-ECO_SETUP_MARGIN ?= 0
+# The first repair judges setup on estimated wires, which read the top's corridor nets up to 39 ps
+# better than the extraction after the reroute, so a second repair on extracted wires follows it.
+ECO_SETUP_MARGIN ?= 30
+ECO_ROUTED_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 0
 
 # Fill cells of every threshold
@@ -64,6 +67,7 @@ eco_level = rm -rf $(3)/results $(3)/start && mkdir -p $(3)/start $(3)/results $
     RESULTS_DIR=$(3)/results REPORTS_DIR=$(3)/reports SDC_FILE=$(CURDIR)/constraints/$(1).sdc \
     SLOW_LIBS='$(call eco_libs,SS) $(call $(4),slow)' FAST_LIBS='$(call eco_libs,FF) $(call $(4),fast)' \
     SETUP_MARGIN=$(ECO_SETUP_MARGIN) HOLD_MARGIN=$(ECO_HOLD_MARGIN) FILL_CELLS='$(ECO_FILL_CELLS)' \
+    ROUTED_SETUP_MARGIN=$(ECO_ROUTED_SETUP_MARGIN) ECO_ROUTED_REPAIR_TCL=$(ECO_ROUTED_REPAIR_TCL) \
     MIN_ROUTING_LAYER=$(word 1,$(5)) MAX_ROUTING_LAYER=$(word 2,$(5)) \
     $(LAYOUT_CMD) $(CURDIR)/eco/eco.tcl > $(3)/logs/eco.log 2>&1 || { tail -30 $(3)/logs/eco.log; exit 1; }; \
   grep -h "^ECO" $(3)/logs/eco.log && \

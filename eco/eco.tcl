@@ -132,15 +132,6 @@ if {$needs_repair} {
   remove_fillers
   global_route -start_incremental
 
-  # Lock the frozen cells, so that repair and legalization move only new and resized ones
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $frozen [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-
   # Repair slew, capacitance, setup and hold, keeping logic and pins
   if {$slew > 0 || $capacitance > 0} {
     repair_design
@@ -152,10 +143,15 @@ if {$needs_repair} {
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   }
 
-  # Legalize with the resized cells free
-  foreach inst $locked {
-    if {[lindex [dict get $frozen [$inst getName]] 0] ne [[$inst getMaster] getName]} {
-      $inst setPlacementStatus PLACED
+  # Lock the unchanged frozen cells, so that legalization moves only new and resized ones
+  # Repair runs before the lock, since it resizes no locked cell.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $frozen $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $frozen $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
   detailed_placement
@@ -186,6 +182,11 @@ if {$needs_repair} {
   global_route -end_incremental
   detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 0
+
+  # Repair once more on extracted wires, where the tool layer gives a step for it
+  if {[info exists ::env(ECO_ROUTED_REPAIR_TCL)] && $::env(ECO_ROUTED_REPAIR_TCL) ne ""} {
+    source $::env(ECO_ROUTED_REPAIR_TCL)
+  }
 
   # Fill the rows again and join the new cells to the supplies
   filler_placement $::env(FILL_CELLS)
