@@ -1,4 +1,4 @@
-T13 to T16: top power grid for the lanes' current
+T13 to T17: top power grid for the lanes' current
 ==================================================
 
 What was seen
@@ -66,3 +66,35 @@ T16 routed with no router violation. On the flow's own extraction setup was
 +17.7 ps at the slow corner and hold +10.2 ps at the fast one. The flat timing
 of T16 with lane L9 passed in both modes at both corners, with setup +40.9 ps
 (inside the lanes) and hold +10.3 ps.
+
+T16's sign-off failed on its new straps. The deck allows M7 at most 640 nm
+wide (``M7.W.2``, 6 markers), and a macro grid's straps replace the top's over
+the macro, so T16 fed each lane's M6 pins from one strap pair alone. The
+sign-off of T16 also ran on a lane GDS that had been written again (same
+cells, new date), so it read no lane power and its IR figures (0.76% and
+0.68%) did not count the lanes.
+
+T17 gives each lane the top's straps at 10.8 um again, from the lane grid,
+and three 0.544 um pairs at its centre in place of the wide pair. The grid
+experiment read 1.12% and 1.08%. At global route the repair's last step again
+added about 4,500 buffers and ended at -112 ps, which passing
+``-skip_last_gasp`` to that repair did not change (the same result to the
+picosecond). The repair on extracted wires after the detailed route closed it:
++18.9 ps setup and +10.4 ps hold on the flow's extraction, no router
+violation.
+
+The whole sign-off of T17 on lane L9 gives SIGNOFF PASS, 29 checks::
+
+  pass slack setup/func/SS: 0.020561 ns, u_datapath.u_fill_engine.fill_data[77] to u_lane1/fill_data[77]
+  pass slack hold/func/FF: 0.009325 ns
+  pass ir drop/VDD: 1.1183 % (at most 2), 7.83 mV at u_lane0 (202.26, 80.007)
+  pass ir drop/VSS: 1.0786 % (at most 2), 7.55 mV at u_lane3 (629.988, 79.623)
+
+The flat timing of T17 with L9 passes in both modes at both corners (func SS
+setup +18.9 ps, func FF hold +1.2 ps). The hold figure is lower than
+sign-off's because the flat session's mean clock arrival includes the lanes'
+registers, which moves the input budgets (``runs/flat_timing.rst``).
+
+The cause of the collapsing last step at global route was not found. The
+post-route repair absorbed it in T17, but a clean rebuild after any change to
+the top's placement may land on either side.

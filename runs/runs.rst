@@ -53,7 +53,10 @@ T13  top    global route    -223.0   -22,897    n/a      27        n/a    n/a   
 T14  top    global route    -112.7   -11,123    n/a      17        n/a    n/a        T12 grid, trunk end buffer removed;
                                                                                       see T16.rst
 T15  top    global route    +63.1    0          n/a      10        n/a    n/a        T12 repeated; same as T12 at global route
-T16  top    final, GDS      +17.7    0          +10.2    21        0      70,180     T13 grid, trunk as T12; see T16.rst
+T16  top    final, GDS      +17.7    0          +10.2    21        0      70,180     T13 grid, trunk as T12; sign-off fails
+                                                                                      M7 strap width; see T16.rst
+T17  top    final, GDS      +18.9    0          +10.4    10        0      70,476     top straps over lanes again, three 0.544
+                                                                                      um pairs at each centre; SIGNOFF PASS
 ===  =====  ==============  =======  =========  =======  ========  =====  =========  ==============================================
 
 Bench and model runs

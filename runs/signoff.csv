@@ -21,16 +21,16 @@ grassquit_eis,bench_samples_per_kcycle,3598
 grassquit_eis,bench_tiles_fetched,654
 grassquit_eis,bench_window_end_ns,49349
 grassquit_eis,bench_window_start_ns,25447
-grassquit_eis,cell_area_um2,10707.6
+grassquit_eis,cell_area_um2,10933.9
 grassquit_eis,core_area_um2,90105.2
 grassquit_eis,die_area_um2,90998.5
 grassquit_eis,excepted_endpoints,1560
 grassquit_eis,exceptions,12
-grassquit_eis,hold_slack_ns,0.009852
+grassquit_eis,hold_slack_ns,0.009325
 grassquit_eis,max_delays_ns,11
 grassquit_eis,period_ns,1
-grassquit_eis,power_mw,246.085
-grassquit_eis,setup_slack_ns,0.032295
+grassquit_eis,power_mw,246.182
+grassquit_eis,setup_slack_ns,0.020561
 grassquit_eis,synth_cells,50426
 grassquit_eis,timed_endpoints,47271
-grassquit_eis,wire_length_um,967181
+grassquit_eis,wire_length_um,986729

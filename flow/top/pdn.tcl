@@ -37,10 +37,18 @@ add_pdn_connect -grid memories -layers {M4 M5}
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells eis_lane -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# Put a strap pair over each lane's centre
-# The drop analysis draws a lane's whole current at its centre, from each M6 pin shape there.
+# Strap the lanes on M7, with three pairs over each lane's centre
+# A macro grid's straps replace the top's over the macro, so the lane grid repeats the top's
+# pitch at both sides. The drop analysis draws a lane's whole current at its centre, from each
+# M6 pin shape there, and the centre pairs carry it to M8. M7 straps may be at most 0.64 um wide.
 set lane_master [[ord::get_db] findMaster eis_lane]
-set lane_centre [expr {[ord::dbu_to_microns [$lane_master getWidth]] / 2.0}]
-add_pdn_stripe -grid lanes -layer M7 -width 1.088 -spacing 0.544 -pitch 10.0 -offset [expr {$lane_centre - 0.816}] \
-  -number_of_straps 1
+set lane_width [ord::dbu_to_microns [$lane_master getWidth]]
+set lane_centre [expr {$lane_width / 2.0}]
+set side_pairs [expr {int(($lane_centre - 4.9) / 10.8)}]
+add_pdn_stripe -grid lanes -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0 \
+  -number_of_straps $side_pairs
+add_pdn_stripe -grid lanes -layer M7 -width 0.544 -spacing 0.544 -pitch 2.176 -offset [expr {$lane_centre - 2.72}] \
+  -number_of_straps 3
+add_pdn_stripe -grid lanes -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 \
+  -offset [expr {$lane_width - 2.0 - 1.088 - ($side_pairs - 1) * 10.8}] -number_of_straps $side_pairs
 add_pdn_connect -grid lanes -layers {M7 M8}
