@@ -155,7 +155,7 @@ positions, and not over the whole of its M9 straps, so the chip's bump plan
 must land on exactly these points. The block's static IR drop limit of 3% per
 rail assumes them.
 
-The routed top (run T12) is fed from 245 bumps, each an 8 um pad on the M9
+The routed top (run T17) is fed from 245 bumps, each an 8 um pad on the M9
 straps, at a 20 um pitch. Each bump is given as three feed points along
 its strap, which is how the sign-off command's IR analysis takes them. The
 script ``flow/top/bump_points.py`` writes their positions from the routed
@@ -173,7 +173,6 @@ VDD      bumps on its 35 M9 straps, at a 20 um pitch over the die
 VSS      bumps on its 35 M9 straps, at a 20 um pitch over the die
 =======  ==========================================================
 
-The chip's bump plan must land on these positions. Fed so, the top's grid
-drops at most 1.20% away from the lanes. The sign-off analysis draws each
-lane's whole current at one node at the lane's centre, where it reads 3.48%,
-which is listed as open.
+The chip's bump plan must land on these positions. Fed so, the top's
+sign-off reads 1.12% on VDD and 1.08% on VSS (run T17), at the centres of
+lanes 0 and 3, where its analysis draws each lane's whole current.

@@ -724,9 +724,14 @@ Power grid
 ----------
 
 Each lane has M1/M2 rails and M5/M6 straps, and its supply pins are on M6. The
-top adds M7 straps over everything, including the lanes, and M8 and M9 carry
-power only. The top is fed at stated bump positions on M9, not over all of its
-straps. The positions are listed in the integration notes.
+top adds M7 straps at a 10.8 um pitch over everything, including the lanes,
+and M8 and M9 carry power only. Because M8 carries no signal, its 1.6 um
+straps stand at a 5.2 um pitch, so that every M7 strap meets the supply every
+5.2 um. Each lane also gets three VDD and VSS pairs of 0.544 um M7 straps over
+its centre, the widest that the M7 rule allows. The sign-off analysis draws a
+lane's whole current at its centre, and with the 20 um M8 pitch alone that
+node dropped 3.48%. The top is fed at stated bump positions on M9, not over
+all of its straps. The positions are listed in the integration notes.
 
 Clock structure
 ---------------
