@@ -131,3 +131,26 @@ as it must, on each fault::
   Failed: 391 lane inputs have no wires in the lane's parasitics, such as scan_in[0]
   Failed: setup slack -332.0 ps, 9109 failing endpoints
   Failed: hold slack -19.3 ps, 19 failing endpoints
+
+Run T17
+-------
+
+The same four sessions ran on the routed top of run T17 (the power grid that
+closed the IR drop) over lane L9, on the flow's extraction. Every session
+passed.
+
+=====  ======  ========  ======  =============  ============  =============  ============
+mode   corner  setup     hold    inside setup   inside hold   across setup   across hold
+=====  ======  ========  ======  =============  ============  =============  ============
+func   SS      +18.9     +7.7    +40.9          +33.5         +20.8          +113.2
+func   FF      +266.7    +1.2    +454.3         +12.2         +376.7         +41.9
+shift  SS      +3836.3   +7.7    +9040.9        +33.5         +3918.8        +113.2
+shift  FF      +4402.1   +1.2    +9454.3        +12.2         +4911.8        +41.9
+=====  ======  ========  ======  =============  ============  =============  ============
+
+The worst hold, +1.2 ps at FF, runs from the input ``sample_ready[1]`` to
+``u_datapath.g_lane[1].u_sample_port.sample_data[1]``. As in T12, the flat
+session's mean clock arrival includes the lanes' earlier registers, which
+lowers the port budgets' hold by a few picoseconds. The top's sign-off read
++9.3 ps of hold on its own extraction with the lanes as views. Inside the
+lanes the figures equal the lane's own.
