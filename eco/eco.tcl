@@ -184,8 +184,24 @@ if {$needs_repair} {
     -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 0
 
   # Repair once more on extracted wires, where the tool layer gives a step for it
+  # Lock the clock tree's cells first, so that legalizing resized cells moves none of them.
   if {[info exists ::env(ECO_ROUTED_REPAIR_TCL)] && $::env(ECO_ROUTED_REPAIR_TCL) ne ""} {
+    set clock_cells {}
+    foreach inst [$block getInsts] {
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {[$term isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"
+            && [$inst getPlacementStatus] eq "PLACED"} {
+          $inst setPlacementStatus LOCKED
+          lappend clock_cells $inst
+          break
+        }
+      }
+    }
     source $::env(ECO_ROUTED_REPAIR_TCL)
+    foreach inst $clock_cells {
+      $inst setPlacementStatus PLACED
+    }
   }
 
   # Fill the rows again and join the new cells to the supplies

@@ -10,10 +10,12 @@ gds = "build/eco/grassquit_eis/final/grassquit_eis.gds"
 
 # The frozen top is the start
 # The routed stage's DEF is the frozen layout, and sign-off refuses a start that is the very file it judges.
-# The ECO may add buffers and resize or replace cells, which leave the logic, the tree and the frozen cells as they were.
+# The ECO may add buffers and resize or replace cells, which leave the logic and the tree as they were.
+# Legalizing the resized cells moves some of their neighbours, which the specification allows up to 5%
+# of the standard cells; make check-eco counts them, so placement is not kept here.
 [frozen]
 start = "build/grassquit_eis/results/5_route.def"
-keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "the kit update lands as an ECO on the signed-off top, with the lanes, memories and pins where they froze"
 
 # Updated kit at each corner
