@@ -17,22 +17,27 @@ reason = "the kit update lands as an ECO on the signed-off lane, whose abstract 
 
 # Updated kit at each corner
 # Its Liberty lacks the banned cells, and its extraction rules carry the raised wire capacitance.
+# The banned cells come in a Liberty of their own, so that the frozen start, which may hold some, can be read;
+# make check-eco bars them from the ECO layout.
 [[corner]]
 name = "SS"
 role = "slow"
 lib = ["build/eco/kit/lib/*_SS_*.lib.gz", "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_SS_nldm_220123.lib"]
+extra_lib = ["build/eco/kit/banned/*_SS_*.lib.gz"]
 rcx = "build/eco/kit/rcx_patterns.rules"
 
 [[corner]]
 name = "TT"
 role = "typical"
 lib = ["build/eco/kit/lib/*_TT_*.lib.gz", "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_TT_nldm_220123.lib"]
+extra_lib = ["build/eco/kit/banned/*_TT_*.lib.gz"]
 rcx = "build/eco/kit/rcx_patterns.rules"
 
 [[corner]]
 name = "FF"
 role = "fast"
 lib = ["build/eco/kit/lib/*_FF_*.lib.gz", "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_FF_nldm_220123.lib"]
+extra_lib = ["build/eco/kit/banned/*_FF_*.lib.gz"]
 rcx = "build/eco/kit/rcx_patterns.rules"
 
 # Tile-cache banks
