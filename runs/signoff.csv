@@ -16,6 +16,23 @@ eis_lane,setup_slack_ns,0.047929
 eis_lane,synth_cells,25739
 eis_lane,timed_endpoints,29184
 eis_lane,wire_length_um,251373
+eis_lane_eco,bench_demand_misses,5
+eis_lane_eco,bench_samples_per_kcycle,3598
+eis_lane_eco,bench_tiles_fetched,654
+eis_lane_eco,bench_window_end_ns,49349
+eis_lane_eco,bench_window_start_ns,25447
+eis_lane_eco,cell_area_um2,4842.25
+eis_lane_eco,core_area_um2,12830.9
+eis_lane_eco,die_area_um2,13080
+eis_lane_eco,excepted_endpoints,8
+eis_lane_eco,exceptions,3
+eis_lane_eco,hold_slack_ns,0.011272
+eis_lane_eco,period_ns,1
+eis_lane_eco,power_mw,45.8436
+eis_lane_eco,setup_slack_ns,0.044649
+eis_lane_eco,synth_cells,25739
+eis_lane_eco,timed_endpoints,29184
+eis_lane_eco,wire_length_um,251373
 grassquit_eis,bench_demand_misses,5
 grassquit_eis,bench_samples_per_kcycle,3598
 grassquit_eis,bench_tiles_fetched,654
@@ -34,3 +51,21 @@ grassquit_eis,setup_slack_ns,0.020561
 grassquit_eis,synth_cells,50426
 grassquit_eis,timed_endpoints,47271
 grassquit_eis,wire_length_um,986729
+grassquit_eis_eco,bench_demand_misses,5
+grassquit_eis_eco,bench_samples_per_kcycle,3598
+grassquit_eis_eco,bench_tiles_fetched,654
+grassquit_eis_eco,bench_window_end_ns,49349
+grassquit_eis_eco,bench_window_start_ns,25447
+grassquit_eis_eco,cell_area_um2,10997.2
+grassquit_eis_eco,core_area_um2,90105.2
+grassquit_eis_eco,die_area_um2,90998.5
+grassquit_eis_eco,excepted_endpoints,1560
+grassquit_eis_eco,exceptions,12
+grassquit_eis_eco,hold_slack_ns,0.009377
+grassquit_eis_eco,max_delays_ns,11
+grassquit_eis_eco,period_ns,1
+grassquit_eis_eco,power_mw,247.153
+grassquit_eis_eco,setup_slack_ns,0.038482
+grassquit_eis_eco,synth_cells,50426
+grassquit_eis_eco,timed_endpoints,47271
+grassquit_eis_eco,wire_length_um,986157
