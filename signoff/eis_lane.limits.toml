@@ -30,3 +30,8 @@ uncertainty_ns = [0.010, 0.030]
 # Active-read power of each tile-cache bank
 [power]
 macro_mw.fakeram_256x64 = 2.0
+
+# Frozen outline: 134.568 x 97.200 um, from the 52% starting utilization at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 13081

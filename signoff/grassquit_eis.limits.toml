@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size of the top's own logic 17,000 cells; ceiling at twice that
-cells = 34000
+# Planned size of the top's own logic 50,000 cells, from its first synthesis at full function
+# (first estimate 17,000); ceiling at twice that
+cells = 100000
 
 # Top share of the 3% static drop per rail; each lane holds 1%
 [limits]
@@ -67,3 +68,8 @@ min = 2986
 [power]
 macro_mw.fakeram_256x64 = 2.0
 macro_mw.fakeram7_256x256 = 6.0
+
+# Frozen outline: 697.788 x 130.410 um, four lanes, the top's own region and the corridor
+[[goal]]
+figure = "die_area_um2"
+max = 91000
