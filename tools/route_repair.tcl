@@ -1,5 +1,9 @@
 # Repair on extracted wires after the detailed route
 
+# Bar the flow's cells
+# The stock detailed-route step sets no barred list, and this repair placed an OAI22xp33 at the top (T17).
+source $::env(PROJECT_ROOT)/flow/dont_use.tcl
+
 # Even out the routed clock trees
 # A leaf routed round a crowded place reached 90 ps of slew at the typical corner, past the 60 allowed.
 repair_clock_tree -max_slew 50 -max_skew 25 -extract_args [list -ext_model_file $::env(RCX_RULES)]

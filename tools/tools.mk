@@ -15,7 +15,8 @@ LAYPNR_EXE := $(shell command -v $(LAYPNR))
 LAYOUT_CMD = $(LAYPNR_EXE) -threads $(THREADS) -no_splash -exit
 # The clock tree's skew bound is an option of the place-and-route tool's own, so it rides here.
 CTS_SKEW_ARGS = -max_skew 25
-ORFS_TOOL_ARGS = OPENROAD_EXE=$(LAYPNR_EXE) NUM_CORES=$(THREADS) CTS_SKEW_ARGS='$(CTS_SKEW_ARGS)'
+ORFS_TOOL_ARGS = OPENROAD_EXE=$(LAYPNR_EXE) NUM_CORES=$(THREADS) CTS_SKEW_ARGS='$(CTS_SKEW_ARGS)' \
+  TOP_GLOBAL_ROUTE_TCL=$(CURDIR)/tools/top_global_route.tcl
 
 # Simulation and equivalence
 POPPY ?= poppy
