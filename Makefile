@@ -286,7 +286,8 @@ cts-top: $(TOP)/results/4_cts.odb
 
 # Top global route, judged before the detailed route
 $(TOP)/stamps/route: FORCE
-	@scripts/stamp.sh $@ flow/top/config.mk tools/route_repair.tcl flow/top/layer_rc.tcl flow/top/global_route.tcl
+	@scripts/stamp.sh $@ flow/top/config.mk tools/route_repair.tcl tools/top_global_route.tcl flow/top/layer_rc.tcl \
+	  flow/top/global_route.tcl
 
 $(TOP)/results/5_1_grt.odb: $(TOP)/results/4_cts.odb $(TOP)/stamps/route
 	@echo "route-top: global route and repair"

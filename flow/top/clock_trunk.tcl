@@ -128,6 +128,28 @@ foreach node $register_nodes {
 }
 puts "Clock taps: [llength $::clock_taps] taps, [dict size $groups] register groups"
 
+# Remove trunk buffers that drive nothing, from the ends inwards
+# The lane trunk's nodes west of the port feed no lane.
+set removed 0
+set pruning 1
+while {$pruning} {
+  set pruning 0
+  foreach inst [$block getInsts] {
+    if {![string match clock_*_trunk_* [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {[llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+    set pruning 1
+  }
+}
+puts "Clock trunk: removed $removed buffers that drive nothing"
+
 # Build trees of LVT buffers below the taps, behind the clock gates and on the ring clock
 lappend tree_nets [[[$block findBTerm ring_clk] getNet] getName]
 set ::env(CTS_ARGS) [list {*}$::env(CTS_SKEW_ARGS) -clk_nets $tree_nets -root_buf BUFx16f_ASAP7_75t_L \
