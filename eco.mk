@@ -63,7 +63,7 @@ eco_level = rm -rf $(3)/results $(3)/start && mkdir -p $(3)/start $(3)/results $
   echo "eco: $(1) frozen layout under the updated kit" && \
   $(call eco_timing,$(1),$(3)/start/6_final.odb,$(4),frozen,$(3)/logs,$(3)/start/6_final.spef) && \
   echo "eco: $(1) bans, repair and route" && \
-  START_ODB=$(3)/start/6_final.odb START_SPEF=$(3)/start/6_final.spef KIT_DIR=$(ECO_KIT) \
+  START_ODB=$(3)/start/6_final.odb START_SPEF=$(3)/start/6_final.spef KIT_DIR=$(ECO_KIT) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
     RESULTS_DIR=$(3)/results REPORTS_DIR=$(3)/reports SDC_FILE=$(CURDIR)/constraints/$(1).sdc \
     SLOW_LIBS='$(call eco_libs,SS) $(call $(4),slow)' FAST_LIBS='$(call eco_libs,FF) $(call $(4),fast)' \
     SETUP_MARGIN=$(ECO_SETUP_MARGIN) HOLD_MARGIN=$(ECO_HOLD_MARGIN) FILL_CELLS='$(ECO_FILL_CELLS)' \

@@ -94,12 +94,13 @@ foreach inst [banned_instances $block $banned] {
 }
 puts "ECO: $replaced banned cells replaced"
 
-# Bar any banned cell that a library still holds
-# The updated Liberty holds none, so repair can't reach them in any case.
+# Bar any banned cell that a library still holds, and the flow's own barred cells
+# The updated Liberty holds no banned cell, so repair can't reach them in any case.
 set held [get_lib_cells -quiet $banned]
 if {[llength $held] > 0} {
   set_dont_use $held
 }
+set_dont_use $::env(DONT_USE_CELLS)
 
 # Constrain the flow mode with the tree built
 set ::clock_tree_built 1

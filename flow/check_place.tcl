@@ -66,6 +66,44 @@ foreach net [$block getNets] {
 }
 puts "Supply pins: $supply_pins checked"
 
+# Check that no cell is of a barred master
+set barred 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $master]} {
+      lappend failures "cell [$inst getName] is a barred $master"
+      incr barred
+      break
+    }
+  }
+}
+puts "Barred cells: [llength $::env(DONT_USE_CELLS)] patterns checked, $barred found"
+
+# Check that every cell with outputs drives a load
+# A driver's net needs another instance pin or a port; fill, taps and ties to nothing have no outputs here.
+set idle 0
+foreach inst [$block getInsts] {
+  set outputs 0
+  set loaded 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    incr outputs
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+      set loaded 1
+      break
+    }
+  }
+  if {$outputs > 0 && !$loaded} {
+    lappend failures "cell [$inst getName] ([[$inst getMaster] getName]) drives nothing"
+    incr idle
+  }
+}
+puts "Loads: every driving cell checked, $idle drive nothing"
+
 # Check the standard cells' placement
 if {[catch {check_placement} message]} {
   lappend failures "placement: $message"

@@ -28,4 +28,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Add a barred cell and a buffer that drives nothing
+set first_net ""
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] > 1} {
+    set first_net $net
+    break
+  }
+}
+set barred [odb::dbInst_create $block [[ord::get_db] findMaster NAND2xp33_ASAP7_75t_R] spoil_barred]
+$barred setLocation $x $y
+[$barred findITerm Y] connect $first_net
+puts "Spoil: spoil_barred, a NAND2xp33, added"
+set idle [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] spoil_idle]
+$idle setLocation $x $y
+[$idle findITerm A] connect $first_net
+puts "Spoil: spoil_idle, a buffer that drives nothing, added"
+
 write_db $::env(BAD_ODB)
