@@ -242,7 +242,7 @@ cts-lane: $(LANE)/results/4_cts.odb
 
 # Lane global route, judged before the detailed route
 $(LANE)/stamps/route: FORCE
-	@scripts/stamp.sh $@ flow/lane/config.mk tools/route_repair.tcl
+	@scripts/stamp.sh $@ flow/lane/config.mk flow/lane/global_route.tcl tools/route_repair.tcl
 
 $(LANE)/results/5_1_grt.odb: $(LANE)/results/4_cts.odb $(LANE)/stamps/route
 	@echo "route-lane: global route and repair"

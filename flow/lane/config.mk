@@ -66,5 +66,6 @@ export CTS_ARGS = $(CTS_SKEW_ARGS) -sink_clustering_size 16 -sink_clustering_max
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOORPLAN_DIR)/global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/route_repair.tcl
 export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)

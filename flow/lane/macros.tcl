@@ -29,13 +29,15 @@ set bank_width [expr {[$master getWidth] / double($dbu)}]
 set bank_height [expr {[$master getHeight] / double($dbu)}]
 
 # Columns from west to east, one row bank each
-# Pins sit on the macro's west edge, so the outer column of each side is mirrored
-# and faces the inner one across a shared channel.
-set channel 10.0
+# Pins sit on the macro's west edge. The west columns are mirrored, so that every column's pins face
+# the logic in the middle and only the outer columns' wires cross the inner ones, on M6. With both
+# columns of a side facing one shared channel (L9), all their wires crossed the inner column and M6
+# overflowed there by 747 tracks. A channel now serves only its outer column's pins.
+set channel 5.0
 set columns [list \
   [list $core_lx MY] \
-  [list [expr {$core_lx + $bank_width + $channel}] R0] \
-  [list [expr {$core_ux - 2 * $bank_width - $channel}] MY] \
+  [list [expr {$core_lx + $bank_width + $channel}] MY] \
+  [list [expr {$core_ux - 2 * $bank_width - $channel}] R0] \
   [list [expr {$core_ux - $bank_width}] R0]]
 
 # Stack the two parity banks of a row bank at the north edge
@@ -48,4 +50,13 @@ foreach entry $banks {
   set y [expr {$core_uy - (2 - $parity) * $bank_height}]
   puts "Bank $number: [$inst getName] at [format %.3f $x] [format %.3f $y] $orientation"
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+}
+
+# Keep logic out of the channels between bank columns
+# Logic placed there (the miss queue in L9, the hint input in a later trial) wired across an inner
+# column on M6 to the middle. The blockages are soft, so that repair may still put buffers there.
+set channel_low [expr {$core_uy - 2 * $bank_height}]
+foreach x [list [expr {$core_lx + $bank_width}] [expr {$core_ux - $bank_width - $channel}]] {
+  create_blockage -region [list $x $channel_low [expr {$x + $channel}] $core_uy] -soft
+  puts "Channel blockage: x [format %.3f $x] to [format %.3f [expr {$x + $channel}]], soft"
 }
