@@ -208,6 +208,7 @@ cases:
 # Equivalence, early sign-off and continuous integration
 include ci.mk
 include scan.mk
+include handoff.mk
 
 FORCE:
 

@@ -13,7 +13,7 @@ TOP_LIBS = $(SLOW_LIBS) $(TOP_MACRO_LIBS) $(LANE)/views/eis_lane_slow.lib
 
 # Check a placed layout in one mode: macros, supply pins and constraints
 # $(1) database, $(2) SDC, $(3) libraries, $(4) mode, $(5) log
-check_place = SIGNOFF_MODE=$(4) DESIGN_ODB=$(1) SDC_FILE=$(2) CORNER_LIBS='$(3)' \
+check_place = SIGNOFF_MODE=$(4) DESIGN_ODB=$(1) SDC_FILE=$(2) CORNER_LIBS='$(3)' DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
   $(LAYOUT_CMD) $(CURDIR)/flow/check_place.tcl > $(5) 2>&1
 
 # Warnings of a constraint that matches nothing
@@ -24,7 +24,7 @@ UNMATCHED := \[WARNING STA-[0-9]+\] .*(not found|does nothing)
 check_level = for mode in func shift flow; do \
     $(call check_place,$(2)/results/3_place.odb,$(CURDIR)/constraints/$(1).sdc,$(3),$$mode,$(2)/logs/3_8_check_$$mode.log) \
       || { grep -h "^Failed\|ERROR\|Error" $(2)/logs/3_8_check_$$mode.log; echo "failed: see $(2)/logs/3_8_check_$$mode.log"; exit 1; }; \
-    echo "$(1) $$mode mode: $$(grep -h '^Macros\|^Supply pins\|^Constraints\|^Placed layout check' $(2)/logs/3_8_check_$$mode.log | paste -sd ';' - | sed 's/;/; /g')"; \
+    echo "$(1) $$mode mode: $$(grep -h '^Macros\|^Supply pins\|^Barred cells\|^Loads\|^Constraints\|^Placed layout check' $(2)/logs/3_8_check_$$mode.log | paste -sd ';' - | sed 's/;/; /g')"; \
   done; \
   if grep -E -h "$(UNMATCHED)" $(2)/logs/2_*.log $(2)/logs/3_*.log; then \
     echo "$(1): a constraint matches nothing"; exit 1; \
@@ -42,7 +42,7 @@ check-place-top: $(TOP)/results/3_place.def
 PLACE_BAD := $(BUILD)/eis_lane/place_bad
 
 check-place-bad: $(LANE)/results/3_place.def
-	@echo "check-place-bad: a lane with overlapping banks, a loose ground pin and a bad SDC"
+	@echo "check-place-bad: a lane with overlapping banks, a loose ground pin, a barred cell, an idle buffer and a bad SDC"
 	@mkdir -p $(PLACE_BAD)
 	@DESIGN_ODB=$(LANE)/results/3_place.odb BAD_ODB=$(PLACE_BAD)/3_place_bad.odb \
 	  $(LAYOUT_CMD) tests/cases/place_bad/spoil.tcl > $(PLACE_BAD)/spoil.log 2>&1 \
@@ -52,11 +52,31 @@ check-place-bad: $(LANE)/results/3_place.def
 	  echo "check-place-bad: the check passed a spoiled lane"; exit 1; \
 	fi
 	@grep -h "^Failed" $(PLACE_BAD)/check.log | cut -c1-120
-	@for kind in "overlaps" "is not on a supply net" "unconstrained endpoints"; do \
+	@for kind in "overlaps" "is not on a supply net" "is a barred" "drives nothing" "unconstrained endpoints"; do \
 	  grep -q "^Failed.*$$kind" $(PLACE_BAD)/check.log || { echo "check-place-bad: no failure for '$$kind'"; exit 1; }; \
 	done
 	@grep -E -q "$(UNMATCHED)" $(PLACE_BAD)/check.log || { echo "check-place-bad: no warning of the unmatched port"; exit 1; }
 	@echo "check-place-bad: the check failed on each fault, as it must"
+
+# Check each routed level, before and after the ECO, as the placed ones
+# $(1) level, $(2) database, $(3) libraries, $(4) log folder
+check_routed = test -f $(2) || { echo "check-routed: no routed database $(2)"; exit 1; }; \
+  for mode in func shift; do \
+    $(call check_place,$(2),$(CURDIR)/constraints/$(1).sdc,$(3),$$mode,$(4)/6_check_$$mode.log) \
+      || { grep -h "^Failed\|ERROR\|Error" $(4)/6_check_$$mode.log; echo "failed: see $(4)/6_check_$$mode.log"; exit 1; }; \
+    echo "$(1) $$mode mode: $$(grep -h '^Macros\|^Barred cells\|^Loads\|^Placed layout check' $(4)/6_check_$$mode.log | paste -sd ';' - | sed 's/;/; /g')"; \
+  done
+
+.PHONY: check-routed check-routed-eco
+check-routed:
+	@echo "check-routed: macros, supply pins, barred cells, loads and constraints of the routed levels"
+	@$(call check_routed,eis_lane,$(LANE)/results/6_final.odb,$(SLOW_LIBS) $(LANE_MACRO_LIBS),$(LANE)/logs)
+	@$(call check_routed,grassquit_eis,$(TOP)/results/6_final.odb,$(TOP_LIBS),$(TOP)/logs)
+
+check-routed-eco:
+	@echo "check-routed-eco: the same checks after the kit-update ECO"
+	@$(call check_routed,eis_lane,$(ECO_LANE)/results/6_final.odb,$(SLOW_LIBS) $(LANE_MACRO_LIBS),$(ECO_LANE)/logs)
+	@$(call check_routed,grassquit_eis,$(ECO_TOP)/results/6_final.odb,$(TOP_LIBS),$(ECO_TOP)/logs)
 
 # Early sign-off of the constraints and taps of each placed level
 early-lane: $(LANE)/results/3_place.def
@@ -146,7 +166,7 @@ bench-probes-bad: $(PROBES)/Vtb_grassquit_eis
 
 # Every check of a landing, in order
 CI_STEPS := xcheck xcheck-bad bench-probes bench-probes-bad signoff-lane-function signoff-top-function place-lane check-place-lane check-place-bad \
-  $(EQUIVALENCE_LANE) early-lane lane-abstract place-top check-place-top early-top check-floorplan check-floorplan-bad
+  $(EQUIVALENCE_LANE) early-lane lane-abstract place-top check-place-top early-top check-floorplan check-floorplan-bad handoff-bad
 
 ci:
 	@start=$$(date +%s); count=0; total=$(words $(CI_STEPS)); \
@@ -161,15 +181,21 @@ ci:
 	echo "ci: $$total passed, 0 failed"
 
 # Whole sign-off of every level from a clean checkout, lane first
-.PHONY: signoff
+# make release runs it with the release bars.
+SIGNOFF_RELEASE ?=
+.PHONY: signoff release
+release:
+	@$(MAKE) --no-print-directory signoff SIGNOFF_RELEASE=--release
+
 signoff: layout
 	@echo "signoff: eis_lane, every check"
-	@$(SIGNOFF) run signoff/eis_lane.toml -j $(THREADS) --out $(BUILD)/signoff/eis_lane
+	@$(SIGNOFF) run signoff/eis_lane.toml $(SIGNOFF_RELEASE) -j $(THREADS) --out $(BUILD)/signoff/eis_lane
 	@echo "signoff: grassquit_eis, every check"
-	@$(SIGNOFF) run signoff/grassquit_eis.toml -j $(THREADS) --out $(BUILD)/signoff/grassquit_eis
-	@$(MAKE) --no-print-directory xcheck check-floorplan scan-shift-lane scan-shift-top flat-timing vt-share
-	@$(MAKE) --no-print-directory eco
+	@$(SIGNOFF) run signoff/grassquit_eis.toml $(SIGNOFF_RELEASE) -j $(THREADS) --out $(BUILD)/signoff/grassquit_eis
+	@$(MAKE) --no-print-directory xcheck check-floorplan check-routed scan-shift-lane scan-shift-top flat-timing vt-share
+	@$(MAKE) --no-print-directory eco check-routed-eco
 	@echo "signoff: eis_lane after the kit-update ECO, every check"
-	@$(SIGNOFF) run signoff/eis_lane_eco.toml -j $(THREADS) --out $(BUILD)/signoff/eis_lane_eco
+	@$(SIGNOFF) run signoff/eis_lane_eco.toml $(SIGNOFF_RELEASE) -j $(THREADS) --out $(BUILD)/signoff/eis_lane_eco
 	@echo "signoff: grassquit_eis after the kit-update ECO, every check"
-	@$(SIGNOFF) run signoff/grassquit_eis_eco.toml -j $(THREADS) --out $(BUILD)/signoff/grassquit_eis_eco
+	@$(SIGNOFF) run signoff/grassquit_eis_eco.toml $(SIGNOFF_RELEASE) -j $(THREADS) --out $(BUILD)/signoff/grassquit_eis_eco
+	@$(MAKE) --no-print-directory handoff
