@@ -1,48 +1,271 @@
 Grassquit-EIS integration notes
 ===============================
 
-Grassquit-EIS is one hard block of about 640 x 130 um. It reads source frames
-from memory through the NoC, takes its settings and keyframes from the
-register ring, and sends the warped frame to the write DMA. These notes give
-what the chip must provide and tie around it. The ports and registers are
-specified in the Grassquit-EIS interface description.
+Grassquit-EIS is one hard block of 697.788 x 130.410 um. It reads source
+frames from memory through the NoC, takes its settings and keyframes from the
+register ring, and sends the warped frame to the write DMA. Inside it, the
+lane partition ``eis_lane`` is placed four times under the top
+``grassquit_eis``. These notes are for you if you take the block into the
+chip. They say what you receive, how to rebuild it, which view serves which
+step, and what the chip must provide and tie around it. The ports and
+registers are specified in the Grassquit-EIS interface description, and the
+design in the Grassquit-EIS specification.
 
-Placement in the ISP strip
---------------------------
+Each figure names the run that made it. Lane L9 and top T17 are the layouts
+signed off from the RTL frozen at commit 3541e22, and their ECO
+configurations are built from them. The runs are recorded in ``runs/``.
+
+What you receive
+----------------
+
+``make handoff`` collects the views of both levels in both configurations.
+It writes each level of each configuration into its own folder,
+``build/handoff/<config>/<level>/``, where the configuration is ``frozen`` or
+``eco`` and the level is ``eis_lane`` or ``grassquit_eis``.
+
+=============================  ===============================================
+file                           contents
+=============================  ===============================================
+``<level>.gds``                the layout. The top's GDS holds the lane's
+                               layout, so it stands alone.
+``<level>.lef``                the abstract, with the outline, the pins and
+                               the blockages
+``<level>_slow.lib``           timing model at the slow corner
+``<level>_typical.lib``        timing model at the typical corner
+``<level>_fast.lib``           timing model at the fast corner
+``<level>.v``                  netlist without supplies
+``<level>.pg.v``               netlist with ``VDD`` and ``VSS`` on every cell
+``<level>_<corner>.spef``      parasitics, one file for each extraction
+                               corner that sign-off uses
+``<level>_func.sdc``           constraints of the functional mode
+``<level>_shift.sdc``          constraints of the scan shift mode
+``<level>.odb``                the routed database
+``signoff/``                   the verdict and report of the level's whole
+                               sign-off run
+``MANIFEST.rst``               each file with its sha256 and the run it came
+                               from
+=============================  ===============================================
+
+Each timing model is written in a session of its own corner. The two SDC
+files are written from a timing session of the routed level, so every
+budget in them is a plain number and they need no script of the project.
+
+To rebuild everything from a clean checkout, make ``build`` a link to a
+folder outside the checkout and run the two targets below. ``make signoff``
+lays out both levels, runs every sign-off and then the ECO and the sign-off
+of its configuration. The tools that you need are listed in the repository's
+README.
+
+.. code-block:: sh
+
+   make signoff    # both levels to GDS, every sign-off, then the ECO and its sign-off
+   make handoff    # the views of both configurations into build/handoff/
+
+Which view serves which step
+----------------------------
+
+Take the top, ``grassquit_eis``, into the chip. Its netlists instantiate
+``eis_lane`` four times, so simulation and LVS need the lane's netlist too.
+
+====================  =========================================================
+step                  views
+====================  =========================================================
+floorplanning         ``grassquit_eis.lef`` for the outline and pins, and the
+                      supply feed plan below
+placement and         ``grassquit_eis.lef``, whose blockages cover every layer
+routing               that the block uses
+timing at the chip    ``grassquit_eis_slow.lib``, ``_typical.lib`` and
+                      ``_fast.lib``. For flat timing, the netlists
+                      ``grassquit_eis.v`` and ``eis_lane.v``, their SPEF of
+                      the same corner and the two SDC files.
+power grid            ``grassquit_eis.lef`` for the M9 supply pins, or
+                      ``grassquit_eis.odb`` for the whole grid, with the feed
+                      plan below
+LVS                   ``grassquit_eis.gds`` with ``grassquit_eis.pg.v`` and
+                      ``eis_lane.pg.v``
+DRC                   ``grassquit_eis.gds``
+simulation            ``grassquit_eis.v`` and ``eis_lane.v`` with the kit's
+                      cell models and the SRAM models in ``rtl/macros/``, or
+                      the RTL in ``rtl/``
+====================  =========================================================
+
+Configurations
+--------------
+
+The block comes in two configurations. The frozen one is the design as it
+was signed off on the installed kit. The ECO one is the same design repaired
+for the kit update, which bans every xp33 drive and the AOI and OAI gates with
+three inputs in two or more branches, and raises wire capacitance by 12% on M1
+to M4 and by 6% on M5 to M7. The ECO keeps the outline, the pins, the macros
+and the clock tree of the frozen layout, so you can swap one configuration
+for the other without touching the chip's floorplan. Use the ECO
+configuration if your chip is built with the updated kit, and the frozen one
+only with the installed kit.
+
+===============================  ========================  ========================
+figure                           frozen                    ECO
+===============================  ========================  ========================
+layouts                          lane L9, top T17          ECO of L9 and of T17
+sign-off verdict                 PASS at both levels       PASS at both levels
+setup slack, SS, func            lane +47.9 ps,            lane +44.6 ps,
+                                 top +20.6 ps              top +38.5 ps
+hold slack, FF, func             lane +11.1 ps,            lane +11.3 ps,
+                                 top +9.3 ps               top +9.4 ps
+static drop, worst rail          lane 0.40%, top 1.12%     lane 0.41%, top 1.12%
+power at the workload, TT        246 mW                    247 mW
+cells that the update bans       1 OAI22xp33 at the top    none
+top cells moved by the ECO                                 1.12%
+===============================  ========================  ========================
+
+The figures come from the whole sign-off of each configuration and, for the
+moved cells, from ``make check-eco``. The power is the top's, lanes included.
+
+Outline, pins and layers
+------------------------
 
 The block fills a strip of about 5:1 between the temporal noise-reduction
-block on the north and the output scaler on the south. Its pins are grouped
-by edge to match the data flow.
+block on the north and the output scaler on the south. Its own logic and
+seven SRAMs stand at the west end, the four lanes in a row east of them, and
+a corridor of about 32 um along the south edge under the lanes carries the
+top's east-west wiring. The outline is frozen, and the lanes stand where run
+T17 placed them.
 
-===================================  ===========  ==============================
-interface                            edge         neighbour
-===================================  ===========  ==============================
-AXI4 read port                       west         NoC
-sample streams                       east         write DMA
-register ring, ring clock and reset  north        ring neighbours
-scan ports                           north        test access
-``clk`` and ``rst_n``                south,       clock and reset distribution
-                                     middle
-===================================  ===========  ==============================
+============  ===================================================
+item          size
+============  ===================================================
+top die       697.788 x 130.410 um, at most 91,000 um2
+top core      696.708 x 129.330 um
+lane die      134.568 x 97.200 um
+lanes         lane 0 at x = 134.976 um, the others about 8 um
+              apart, all at y = 32.670 um
+============  ===================================================
 
-The block uses every metal layer, M1 to M7 for signals and M8 and M9 for its
-own power grid, so leave no chip routing over it.
+The block has 641 signal pins (run T17), grouped by edge to match the data
+flow. The pins on the west and east edges are on M4, and those on the north
+and south edges are on M5.
+
+===================================  ======  =====================================
+interface                            edge    place and neighbour
+===================================  ======  =====================================
+AXI4 read port                       west    NoC
+sample streams                       east    in the corridor, below the lanes,
+                                             toward the write DMA
+register ring, ring clock and reset  north   over the west region, ring
+                                             neighbours
+scan ports                           north   over the west region, test access
+``clk`` and ``rst_n``                south   within 5 um of the middle, clock
+                                             and reset distribution
+===================================  ======  =====================================
+
+The block uses every metal layer from M1 to M9 over its whole die and leaves
+none free, so route no chip signal over it. Only the chip's supply grid above
+M9 crosses it, and that grid lands on the block's M9 straps as the feed plan
+below says.
+
+=======  ============================  =========================================
+level    signals                       supply
+=======  ============================  =========================================
+lane     M1 to M6                      M1 and M2 rails, M5 and M6 straps, supply
+                                       pins on M6
+top      M2 to M7, north-south on M7   M1 and M2 rails, M5 to M7 straps, M8 and
+         over the lanes                M9 straps over everything, supply pins on
+                                       M9
+=======  ============================  =========================================
+
+Supply feed plan
+----------------
+
+The block has one supply, ``VDD`` at 0.7 V typical, and its ground,
+``VSS``, on the standard-cell and SRAM rails alike. Its grid ends on M9 in 35
+north-south straps per net, each 1.6 um wide and running the die's height,
+with a VDD and VSS pair every 20 um. These straps are the block's supply pins.
+The block has no bumps of its own. The chip's power grid above M9 feeds the
+straps through via stacks, and the places where those stacks land on the
+straps are the block's feed points. The block draws 246 mW at the workload
+(run T17), about 350 mA on each net, and all of it enters through these
+points.
+
+The specification gives the block 3% of the supply per rail for static drop,
+1% to the lane and 2% to the top. The top's 2% covers the path from the feed
+points through M9, M8 and the M7 straps to every lane's supply pins, and it
+carries all four lanes' current. It holds only if the chip lands enough feed
+points close enough together. The drop inside the chip's own grid, down to
+the feed points, is the chip's and not part of the block's share.
+
+The table gives the worst drop per rail for feed plans that differ only in
+their feed points. Each row is the sign-off command's static drop analysis on
+the routed top of run T17 with these feed points, at the workload's power of
+246 mW at the typical corner. Each feed point is a 1.6 x 1.6 um landing on
+one strap, held at the ideal supply. The points of a plan stand in rows
+across the die, the same rows for both nets, centred on the die's height.
+
+=============================  ===========  ==========================  ======  ======  ========
+fed straps, pitch along them   points per   rows at y, um               VDD     VSS     within
+                               net                                                      2%
+=============================  ===========  ==========================  ======  ======  ========
+every strap, 20 um             245          5.2 to 125.2 every 20       1.08%   1.11%   yes
+every strap, 40 um             140          5.2, 45.2, 85.2, 125.2      1.44%   1.36%   yes
+every strap, 60 um             105          5.2, 65.2, 125.2            1.63%   1.75%   yes
+every strap, 80 um             70           25.2, 105.2                 2.08%   2.48%   no
+every second strap, 20 um      126          5.2 to 125.2 every 20       1.64%   1.67%   yes
+every second strap, 40 um      72           5.2, 45.2, 85.2, 125.2      2.07%   1.95%   no
+every second strap, 80 um      36           25.2, 105.2                 2.79%   3.25%   no
+sign-off plan, below           369 and 366  5.2 to 125.2 every 20,      1.12%   1.08%   yes
+                                            alternate straps
+=============================  ===========  ==========================  ======  ======  ========
+
+In every plan the worst drop lies at the centre of a lane, at about y = 80
+um, because the analysis draws each lane's whole current there. Even the
+densest plan leaves about 1.1%, which must lie mostly below M9, in M8, the M7
+straps and the lanes' supply pins. The rest grows with the distance that a
+lane's current runs along and across the M9 straps to the nearest feed
+points, so it depends both on the pitch and on how near a row of feeds passes
+the lanes' centres. Feeding only every second strap costs about as much as
+doubling the pitch along the straps, since both leave about the same number
+of points.
+
+The coarsest plan measured within 2% on both rails feeds every M9 strap of
+both nets every 60 um along it, 105 points per net, one for each 870 um2 of
+the die, and reads 1.63% on VDD and 1.75% on VSS. This is what the chip must
+provide. Land a via stack on every VDD and every VSS strap, at most 60 um
+apart along each strap, with a row of them no farther from the lanes' centre
+line than the 15 um of the measured plan. At 80 um along every strap, or at
+40 um on every second strap, the top leaves its 2%, and the excess would
+have to come out of the chip's own budget. A denser plan buys margin, down to
+about 1.1% at 20 um on every strap.
+
+``flow/top/bump_points.py`` writes a plan's feed points from the routed top's
+DEF, in the form that sign-off takes as ``[power] sources``. Without options
+it writes the plan that the top's sign-off configuration holds, which feeds
+each strap every 40 um, neighbouring straps 20 um apart along their length,
+with three points over 6 um at each place. Fed so, the top's sign-off reads
+1.12% on VDD and 1.08% on VSS (run T17), and the same analysis run again with
+these points gives the same figures, as the table's last row shows. That plan
+is denser than the minimum above. With ``--feed-pitch`` it writes one
+point every so many um along the straps, and with ``--strap-step 2`` only on
+every second strap of each net.
+
+.. code-block:: sh
+
+   python3 flow/top/bump_points.py build/grassquit_eis/final/grassquit_eis.def
+   python3 flow/top/bump_points.py build/grassquit_eis/final/grassquit_eis.def --feed-pitch 60
 
 Clocks
 ------
 
-==============  ===========  ==============  ======================================
-clock           func         shift           relation
-==============  ===========  ==============  ======================================
-``clk``         1.0 GHz      100 MHz         main clock
-``ring_clk``    100 MHz      100 MHz         asynchronous to ``clk``, no phase
-                                             relation needed
-==============  ===========  ==============  ======================================
+==============  ===========  ==============  =========  ==========================
+clock           func         shift           pin        relation
+==============  ===========  ==============  =========  ==========================
+``clk``         1.0 GHz      100 MHz         south      main clock
+``ring_clk``    100 MHz      100 MHz         north      asynchronous to ``clk``,
+                                                        no phase relation needed
+==============  ===========  ==============  =========  ==========================
 
 Both clocks must run while a reset is held, because every register except the
 reset synchronizer's takes its reset at a clock edge. The block's only
 crossing between the two clocks is inside its ring node, so you need no
-constraint between them beyond declaring them asynchronous.
+constraint between them beyond declaring them asynchronous. The timing
+allows 30 ps of setup and 10 ps of hold uncertainty on both clocks.
 
 Resets
 ------
@@ -62,8 +285,11 @@ ring cycle after it samples the reset high.
 ==============  ==========================================  =========================
 reset           minimum low time, both clocks running       timing
 ==============  ==========================================  =========================
-``rst_n``       64 clk cycles and 4 ring_clk cycles         asynchronous assertion
-``ring_rst_n``  2 ring_clk cycles                           synchronous to ring_clk
+``rst_n``       64 clk cycles and 4 ring_clk cycles         asynchronous assertion,
+                                                            at most 1 ns to the
+                                                            synchronizer
+``ring_rst_n``  2 ring_clk cycles                           synchronous to ring_clk,
+                                                            5 ns budget
 ==============  ==========================================  =========================
 
 Each reset may be used alone. A main reset alone clears the block's registers,
@@ -72,7 +298,39 @@ the block's requests with error RESET. A ring reset alone leaves the warp
 running with its registers. The interface description gives the outcome for
 every transfer that a reset cuts.
 
-Scan
+Port budgets
+------------
+
+Every input and output of the AXI port, the sample streams and the ring is
+registered at the port. A budget is the time that the chip may spend outside
+the block, counted from the clock edge as the block's port registers see it.
+An input may therefore arrive up to its budget after that edge, and an output
+leaves the block early enough to give the chip its budget before the next
+edge. The minimum outside delay is 0 on every port, so an input may change
+from the clock edge on, but not before it.
+The timing assumes a BUFx4 driving each input and 4 fF on each output.
+
+=================================  ==========  ==============  ==============
+ports                              clock       func            shift
+=================================  ==========  ==============  ==============
+``axi_*``, in and out              clk         450 ps          450 ps
+``sample_*``, in and out           clk         400 ps          400 ps
+``ring_in_*``, ``ring_rst_n``      ring_clk    5 ns            5 ns
+``ring_out_*``                     ring_clk    5 ns            5 ns
+``scan_en``, ``scan_mode``          clk         held at 0       4 ns
+``scan_in``, ``scan_out`` 0 to 46  clk         not timed       4 ns
+``scan_in``, ``scan_out`` 47       ring_clk    not timed       4 ns
+``rst_n``                          clk         at most 1 ns,   4 ns
+                                               no hold check
+=================================  ==========  ==============  ==============
+
+In shift mode the scan ports and ``rst_n`` get 40% of the 10 ns shift cycle.
+In func mode the scan data ports are not timed, because ``scan_in`` reaches
+only scan inputs that ``scan_en`` deselects, and ``scan_out`` repeats a
+register that nothing outside samples. The two SDC files that you receive hold
+these budgets as plain numbers.
+
+Test
 ----
 
 ================  ===========  =============  ===================================
@@ -82,12 +340,23 @@ func              0            0              ``clk`` 1.0 GHz, ``ring_clk`` 100 
 shift             1            1              both 100 MHz
 ================  ===========  =============  ===================================
 
-Tie ``scan_en`` and ``scan_mode`` low in functional use. The block has 48
-chains of at most 1,000 flops on ``scan_in`` and ``scan_out``. Chains 0 to 31
-are the lanes' (8L to 8L+7 for lane L), 32 to 46 the top's main domain and 47
-its ring domain, which shifts on ``ring_clk``. In shift mode the reset
-synchronizers are bypassed, so the tester drives ``rst_n`` and ``ring_rst_n``
-directly.
+Tie ``scan_en`` and ``scan_mode`` low in functional use. The block has full
+scan, with 48 chains on ``scan_in`` and ``scan_out``. No chain mixes clock
+domains, and in shift mode the reset synchronizers are bypassed, so the
+tester drives ``rst_n`` and ``ring_rst_n`` directly.
+
+==========  ================  ============  ======================
+chains      level             clock         flops per chain
+==========  ================  ============  ======================
+8L to 8L+7  lane L            ``clk``       867, the last 862
+32 to 46    top, main domain  ``clk``       653, the last 647
+47          top, ring domain  ``ring_clk``  800
+==========  ================  ============  ======================
+
+The chain lengths come from tracing the chains through the routed netlists of
+L9 and T17, as the scan shift does. ``make scan-shift-lane`` and ``make
+scan-shift-top`` shift a pattern through every chain of those levels. Each lane has 8 chains and the
+top 16 of its own.
 
 AXI port
 --------
@@ -133,11 +402,11 @@ no such register. Firmware can retry a request that got BUSY or RESET.
 To start, firmware programs the coefficient table (COEF), the frame copy of
 the first frame's parity, and LEAD if the default of 4 does not cover the
 largest vertical correction, then sets CTRL.enable. It then writes the
-keyframes as the sensor is read out, one for every 32 sensor rows:
+keyframes as the sensor is read out, one for every 32 sensor rows.
 
-1. Wait until source rows up to 32k of the frame are in memory, for keyframe k.
-2. Read KF_CREDIT until it is above 0, and read KF_WRITE_SLOT.
-3. Write words 0 to 7 of that slot, word 7 last.
+#. Wait until source rows up to 32k of the frame are in memory, for keyframe k.
+#. Read KF_CREDIT until it is above 0, and read KF_WRITE_SLOT.
+#. Write words 0 to 7 of that slot, word 7 last.
 
 KF_CREDIT rises again as the lanes finish bands. Give consecutive frames
 opposite parities, and write the next frame copy of a parity only after the
@@ -146,33 +415,32 @@ explains. After a main reset every register is at its reset value and the
 keyframe ring is empty, so firmware starts again from the beginning. After a
 ring reset, read KF_WRITE_SLOT to learn whether the last keyframe arrived.
 
-Power
------
+Known limits
+------------
 
-The block has one supply, ``VDD``, and its ground, ``VSS``, on the
-standard-cell and SRAM rails alike. It is fed from bumps on M9 at fixed
-positions, and not over the whole of its M9 straps, so the chip's bump plan
-must land on exactly these points. The block's static IR drop limit of 3% per
-rail assumes them.
+These points are open in the signed-off block. None of them fails a check,
+but you should know them before you rely on the block.
 
-The routed top (run T17) is fed from 245 bumps, each an 8 um pad on the M9
-straps, at a 20 um pitch. Each bump is given as three feed points along
-its strap, which is how the sign-off command's IR analysis takes them. The
-script ``flow/top/bump_points.py`` writes their positions from the routed
-top's DEF, and the top's sign-off configuration holds them as
-``[power] sources``:
-
-.. code-block:: sh
-
-   python3 flow/top/bump_points.py build/grassquit_eis/final/grassquit_eis.def
-
-=======  ==========================================================
-net      feed
-=======  ==========================================================
-VDD      bumps on its 35 M9 straps, at a 20 um pitch over the die
-VSS      bumps on its 35 M9 straps, at a 20 um pitch over the die
-=======  ==========================================================
-
-The chip's bump plan must land on these positions. Fed so, the top's
-sign-off reads 1.12% on VDD and 1.08% on VSS (run T17), at the centres of
-lanes 0 and 3, where its analysis draws each lane's whole current.
+* The SRAMs have typical timing views only. Every path through them carries
+  a 10% derate, and its figures are estimates.
+* The 14-cycle hit latency at the top is measured on the RTL only, since the
+  bench that also runs the netlists reaches no internal net. The lane's 12
+  cycles are measured on its own.
+* The frozen top holds one OAI22xp33, which the repair after its detailed
+  route placed although the flow bars xp33 drives. The installed kit allows
+  it, and the ECO configuration replaces it by an OAI22xp5.
+* One buffer at the west end of the top's clock trunk drives nothing.
+* The project's own equivalence run of the top gives no answer within half an
+  hour, so the repository's CI proves the lane alone. The sign-off's
+  equivalence check passes at both levels.
+* If you rebuild the top, the repair after its global route sometimes ends
+  its last step with thousands of buffers and a miss of 100 to 220 ps (runs
+  T13, T14 and T17). The repair after the detailed route absorbed it in T17,
+  but its cause is not known.
+* The lane bench's mutant score, 86.7% against the specification's 85%, has
+  little margin.
+* The pacing run paces one frame only.
+* The segment stamp of a cache line counts modulo 4, so a line untouched for
+  three segments reads as protected. This costs throughput only, never data.
+* The supply feed must be at least as dense as the plan above, or the top's
+  drop leaves its 2%.

@@ -661,22 +661,32 @@ east, and the floorplan follows it.
 
 Utilization is the standard-cell area, taps included and fill excluded, over
 the core area less the macro footprints. The project's own script measures it
-on the placed lane. The sizes below are first estimates, to be replaced by
-figures from the first synthesis.
+on the placed lane. The first estimates below were replaced by the figures of
+the first synthesis at full function, and the RTL freeze fixed those.
 
-=====================  ===============  =============================================
-item                   size             derivation
-=====================  ===============  =============================================
-256x64 macro           16.72 x 42 um    kit view
-256x256 macro          33.25 x 84 um    kit view
-lane                   127 x 96 um      8 macros (5,618 um2) and 3,400 um2 of cells
-                                        at 52% of the remaining 6,574 um2
-lane row               538 um           4 lanes and 3 channels of 10 um
-top's own region       about 100 um     staging buffer and six 256x64 macros, about
-                       wide             7,000 um2, with 17,000 cells
-corridor               about 30 um      the top's east-west signals on M4 and M6
-die                    640 x 130 um     lane height and corridor, with edge margin
-=====================  ===============  =============================================
+================  ================  ===================  ========================================
+item              first estimate    at RTL freeze        derivation
+================  ================  ===================  ========================================
+256x64 macro      16.72 x 42 um     the same             kit view
+256x256 macro     33.25 x 84 um     the same             kit view
+lane              127 x 96 um       134.568 x 97.200 um  8 macros (5,618 um2) and the lane's
+                                                         cells at 52% of the rest, first 3,400
+                                                         um2, at freeze 3,712 um2 (25,739 cells)
+lane row          538 um            562.3 um             4 lanes and 3 channels, first of 10 um,
+                                                         at freeze of 8 um
+top's own region  about 100 um      about 134 um wide    staging buffer and six 256x64 macros,
+                  wide                                   about 7,000 um2, with their channels
+top's cells       17,000            50,000               in the own region and the corridor
+corridor          about 30 um       about 32 um          the top's east-west signals on M4 and M6
+die               640 x 130 um      697.788 x 130.410    lane height and corridor, with edge
+                                    um                   margin
+================  ================  ===================  ========================================
+
+The top's cells grew threefold from the first estimate, as the section on
+logic size explains. The width of its own region is still set by its macros
+and their channels, because the corridor has room for the cells. The routed
+top of run T17 places 69,084 of its cells, buffers included, in the corridor
+and 24,265 in the own region.
 
 The RTL is frozen at commit 3541e22, whose RTL both signed-off layouts were
 built from. From then on an RTL change needs a reason from a report, a review
@@ -688,13 +698,17 @@ netlist.
 =====  ====================  ====================  ==============================
 level  die                   core                  derivation
 =====  ====================  ====================  ==============================
-lane   134.568 x 97.200 um   133.488 x 96.120 um   eight banks and 25,740 cells
+lane   134.568 x 97.200 um   133.488 x 96.120 um   eight banks and 25,739 cells
                                                    with taps at 52.4% of the core
                                                    less the banks
 top    697.788 x 130.410 um  696.708 x 129.330 um  the lane row of four lanes and
                                                    three 8 um channels, the top's
                                                    own region and the corridor
 =====  ====================  ====================  ==============================
+
+Each frozen outline is also a die-area goal for its level. The lane's die may
+cover at most 13,081 um2 and the top's at most 91,000 um2, so no later layout
+may grow either level beyond its frozen outline.
 
 Lanes route on M1 to M6 only, and the top routes over them on M7, which runs
 north-south. East-west top wiring therefore stays in the corridor, which is
@@ -730,8 +744,9 @@ straps stand at a 5.2 um pitch, so that every M7 strap meets the supply every
 5.2 um. Each lane also gets three VDD and VSS pairs of 0.544 um M7 straps over
 its centre, the widest that the M7 rule allows. The sign-off analysis draws a
 lane's whole current at its centre, and with the 20 um M8 pitch alone that
-node dropped 3.48%. The top is fed at stated bump positions on M9, not over
-all of its straps. The positions are listed in the integration notes.
+node dropped 3.48%. The top is fed at stated feed points on its M9 straps,
+where the chip's grid lands, not over all of its straps. The integration notes
+give the points and the feed pitch that the chip must provide.
 
 Clock structure
 ---------------
@@ -850,12 +865,72 @@ Static IR drop
 ~~~~~~~~~~~~~~
 
 The limit is 3% per rail, and the drops of the two levels add, so the lane
-takes 1% and the top 2%. The top's share covers the path from the M9 bumps
+takes 1% and the top 2%. The top's share covers the path from the M9 feed points
 through M8, M9 and the M7 straps to every lane's M6 supply pins, and it
 carries all four lanes' current. The analysis takes 2.0 mW per 256x64 and 6.0
 mW per 256x256 macro in active read, which is 16 mW for the macros of a lane
 and 18 mW for those of the top (82 mW for the block), together with the cells'
 power at the workload run's activity.
+
+Logic size
+~~~~~~~~~~
+
+Cells are the standard cells of the synthesized netlist, macros aside. The
+first estimates were 28,000 cells a lane and 17,000 at the top. The first
+synthesis at full function gave about 25,700 a lane, with the miss queue at 16
+entries, and about 50,000 at the top, so at RTL freeze the top's planned size
+became 50,000. Each level's ceiling is twice its planned size.
+
+=========  ==============  ========  ========  ==========================
+level      first estimate  planned   ceiling   synthesized, commit 3541e22
+=========  ==============  ========  ========  ==========================
+lane       28,000          28,000    56,000    25,739
+top        17,000          50,000    100,000   50,426
+all        129,000         162,000             153,382
+=========  ==============  ========  ========  ==========================
+
+The sign-off's size check counts logic cells only, leaving buffers and ties
+aside. It reads 25,725 cells in the lane (run L9) and 50,313 at the top (run
+T17), 153,213 in all.
+
+The top's synthesized cells fall into these units.
+
+==================================  ======  =============================================
+unit                                cells   contents
+==================================  ======  =============================================
+four lane walkers                   22,244  the mesh interpolator of each lane, two walk
+                                            axes and the window clamp
+four prefetchers                    5,494   each lane's next-segment tile rectangle
+four fetch queues                   1,315   each lane's tile request queue
+four sample ports                   1,333   each lane's sample register and credits
+fill engine                         6,704   request arbiter, 16 staging slots, AXI read
+                                            port and skid register
+mesh evaluator                      4,210   keyframe products and two dividers
+register file                       2,692   frame registers, coefficient table, keyframe
+                                            ring pointers, status and counters
+ring node                           2,437   request and response queues
+row tracker                         623     vertex-row slots and band starts
+vertex stores                       378     the four stores' write and read ports
+fill relay                          270     mid-strip register of the fill bus
+others                              2,726   the top and datapath modules' own logic,
+                                            vertex arbiter, keyframe stores, ring
+                                            handshake and reset pipelines
+**total**                           50,426
+==================================  ======  =============================================
+
+Three fifths of the top belong to its lanes. Each lane walks its own segments,
+up to two bands ahead of the slowest, and needs one coordinate a cycle, so
+each has its own walker, prefetcher, fetch queue and sample port at the top.
+Together these hold 30,386 cells, and the four walkers 22,244 of them, 5,561
+each. A walker steps the exact bilinear products of the mesh interpolation by
+forward differences. These products, a 32-bit vertex times a weight of up to
+2,048 summed over four vertices, are held in 44 bits. Each of its two walk
+axes therefore keeps seven 44-bit registers (the position, the row's start
+and its step from row to row, and for each of the segment's two mesh cells
+the step along a row and its change from row to row) and two 44-bit adders,
+about 2,170 cells an axis. The four walkers alone hold more cells than the
+first estimate gave the whole top. Most of the rest is the fill engine, with
+its 16 staging slots, and the mesh evaluator.
 
 Other limits
 ~~~~~~~~~~~~
@@ -863,7 +938,10 @@ Other limits
 =============  ===========================================================
 item           limit
 =============  ===========================================================
-cells          lane about 28,000, top about 17,000, 129,000 in all
+cells          lane planned 28,000 and at most 56,000, top planned 50,000
+               and at most 100,000, 162,000 planned in all
+die area       lane at most 13,081 um2, top at most 91,000 um2, the frozen
+               outlines
 period         1000 ps at SS 0.63 V 100 C, 30 ps setup and 10 ps hold
                uncertainty, 5% derate, hold also met at FF
 port budgets   AXI 450 ps, samples 400 ps, ring 5 ns, each input and output
