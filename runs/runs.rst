@@ -57,6 +57,13 @@ T16  top    final, GDS      +17.7    0          +10.2    21        0      70,180
                                                                                       M7 strap width; see T16.rst
 T17  top    final, GDS      +18.9    0          +10.4    10        0      70,476     top straps over lanes again, three 0.544
                                                                                       um pairs at each centre; SIGNOFF PASS
+L10  lane   final, views    +45.2    0          +8.9     3         0      10,483     every bank column's pins face the middle,
+                                                                                      5 um channels blocked; see L10.rst
+T18  top    final, GDS      +62.6    0          +10.8    3         0      n/a        on L10; no crosstalk cures, trunk's west
+                                                                                      buffer removed; global route -11.7; see T18.rst
+T19  top    final, GDS      +41.2    0          +10.4    56        0      68,218     T18 at density 0.60; global route +33.1;
+                                                                                      see T18.rst
+T20  top    global route    +19.3    0          n/a      61        n/a    n/a        T18 at density 0.65; see T18.rst
 ===  =====  ==============  =======  =========  =======  ========  =====  =========  ==============================================
 
 Bench and model runs
