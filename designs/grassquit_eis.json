@@ -92,6 +92,7 @@
    "+test=edges",
    "+test=frames",
    "+test=pacing",
+   "+test=paced_frames",
    "+test=main_reset",
    "+test=ring_reset",
    "+test=both_resets",

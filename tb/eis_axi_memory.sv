@@ -48,6 +48,10 @@ module eis_axi_memory (
   int          row_bytes [8];
   int          luma_rows [8];
   int          rows_written [8];
+  int          rows_released [8];
+  bit          gate_check = 0;
+  int          tiles_of_buffer [8];
+  int          gate_row_beats [8];
 
   // Counters
   longint cycle = 0;
@@ -109,6 +113,9 @@ module eis_axi_memory (
     row_bytes[id] = width_bytes;
     luma_rows[id] = rows;
     rows_written[id] = rows;
+    rows_released[id] = rows;
+    tiles_of_buffer[id] = 0;
+    gate_row_beats[id] = 0;
   endtask
 
   // Refuse new tiles from a buffer; tiles already started may finish
@@ -147,12 +154,26 @@ module eis_axi_memory (
                          id, plane, row, rows_written[id]));
           return;
         end
+        if (gate_check && row >= ((plane == 1) ? rows_released[id] / 2 : rows_released[id])) begin
+          fail($sformatf("read beyond the keyframe gate, buffer %0d plane %0d row %0d (%0d luma rows released)",
+                         id, plane, row, rows_released[id]));
+          return;
+        end
         if (tile_start && !buffer_active[id]) begin
           fail($sformatf("new tile from buffer %0d, which serves no frame now, address %h", id, address));
           return;
         end
         for (int i = 0; i < 16; i++) begin
           data[16*i +: 16] = source_sample(id, plane, column / 2 + i, row);
+        end
+        if (tile_start) begin
+          tiles_of_buffer[id]++;
+        end
+
+        // Count reads of the last row released while the frame is still being written
+        if (gate_check && rows_released[id] < luma_rows[id]
+            && row == ((plane == 1) ? rows_released[id] / 2 : rows_released[id]) - 1) begin
+          gate_row_beats[id]++;
         end
         return;
       end

@@ -193,6 +193,9 @@ module tb_grassquit_eis;
   int slot_count = 0;
   bit paced = 0;
   int row_cycles = 60;
+  int gate_margin_rows = 0;
+  bit programmed [MAX_FRAMES] = '{default: 0};
+  int keyframes_written [MAX_FRAMES] = '{default: 0};
   logic [31:0] run_words [8];
   logic [31:0] frame_words [MAX_FRAMES * FRAME_WORDS];
   logic [31:0] keyframe_words [KEYFRAME_WORDS];
@@ -724,6 +727,8 @@ module tb_grassquit_eis;
                         int'(frame_field(frame, FIELD_ROW_BYTES)), int'(frame_field(frame, FIELD_ROWS)));
     if (paced) begin
       u_memory.rows_written[buffer_id] = 0;
+      u_memory.rows_released[buffer_id] = 0;
+      u_memory.gate_check = 1;
       fork
         source_writer(buffer_id, int'(frame_field(frame, FIELD_ROWS)));
       join_none
@@ -739,6 +744,7 @@ module tb_grassquit_eis;
     u_ring.read_check(base + 16'd1, frame_field(frame, FIELD_LUMA_HI), "LUMA_BASE_HI");
     u_ring.read_check(base + 16'd4, frame_field(frame, FIELD_STRIDE), "STRIDE");
     u_ring.read_check(base + 16'd5, frame_field(frame, FIELD_GEOMETRY), "GEOMETRY");
+    programmed[frame] = 1;
     $display("frame %0d: parity %0d, buffer %0d, geometry %h at cycle %0d", frame,
              frame_field(frame, FIELD_PARITY), buffer_id, frame_field(frame, FIELD_GEOMETRY), cycle);
   endtask
@@ -785,6 +791,12 @@ module tb_grassquit_eis;
         u_ring.write(REG_KEYFRAME + 16'(8 * (slot_count % 128) + word), keyframe_words[8 * (first + k) + word]);
       end
       slot_count++;
+      keyframes_written[frame] = k + 1;
+
+      // Let the memory fail any read deeper than the rows that the keyframes written so far guarantee
+      if (paced) begin
+        u_memory.rows_released[buffer_id] = (32 * k > gate_margin_rows) ? 32 * k - gate_margin_rows : 0;
+      end
 
       // The first keyframe since the reset starts the idle evaluator at once
       if (slot_count == 1) begin
@@ -1354,6 +1366,66 @@ module tb_grassquit_eis;
     final_checks();
   endtask
 
+  // Count the tiles of a frame fetched while the frame before is still in some lane
+  task automatic watch_overlap(input int frame);
+    int buffer_id;
+    int tiles;
+    int gate_beats;
+    longint first_cycle;
+    int first_keyframes;
+    buffer_id = int'(frame_field(frame, FIELD_BUFFER));
+    first_cycle = -1;
+    first_keyframes = 0;
+    while (!frame_done(frame - 1)) begin
+      @(posedge clk);
+      if (first_cycle < 0 && programmed[frame] && u_memory.tiles_of_buffer[buffer_id] != 0) begin
+        first_cycle = cycle;
+        first_keyframes = keyframes_written[frame];
+      end
+    end
+    tiles = programmed[frame] ? u_memory.tiles_of_buffer[buffer_id] : 0;
+    gate_beats = programmed[frame] ? u_memory.gate_row_beats[buffer_id] : 0;
+    $display("frame %0d: %0d tiles fetched while frame %0d was still in a lane, the first at cycle %0d with %0d of %0d keyframes written",
+             frame, tiles, frame - 1, first_cycle, first_keyframes, frame_field(frame, FIELD_KEYFRAMES));
+    $display("frame %0d: %0d beats of them read the last row that the keyframes written so far guarantee", frame, gate_beats);
+    if (tiles == 0) begin
+      fail($sformatf("no tile of frame %0d fetched while frame %0d was still in a lane", frame, frame - 1));
+    end
+  endtask
+
+  // Paced frames, each next one hinted while the one before is still walked
+  // Lane 3 takes a sample one cycle in three over the first two frames, so the other lanes reach
+  // the second frame's gate while lane 3 still walks the first.
+  task automatic run_paced_frames();
+    paced = 1;
+    u_sink3.ready_period = 3;
+    configure();
+    fork
+      watch_overlap(1);
+    join_none
+    fork
+      begin
+        // Slow the reads from the end of the first frame to the end of the third, so that
+        // prefetched tiles that no window of the third frame uses are still pending at its end
+        while (!frame_done(0)) begin
+          @(posedge clk);
+        end
+        u_memory.latency_min = 1500;
+        u_memory.latency_max = 3000;
+        while (u_sink3.index < frame_end[1][3]) begin
+          @(posedge clk);
+        end
+        u_sink3.ready_period = 1;
+        while (!frame_done(2)) begin
+          @(posedge clk);
+        end
+        u_memory.latency_min = 200;
+        u_memory.latency_max = 400;
+      end
+    join_none
+    run_frames(0, frame_count - 1);
+  endtask
+
   task automatic run_axi_corners();
     configure();
     u_memory.stream_mode = 1;
@@ -1408,6 +1480,11 @@ module tb_grassquit_eis;
         watchdog_cycles = 300000;
       end
       "pacing": ring_offset_ns = 2.9;
+      "paced_frames": begin
+        ring_offset_ns = 4.65;
+        row_cycles = 220;
+        watchdog_cycles = 300000;
+      end
       "main_reset": ring_offset_ns = 7.45;
       "ring_reset": ring_offset_ns = 0.55;
       "both_resets": ring_offset_ns = 8.85;
@@ -1425,6 +1502,8 @@ module tb_grassquit_eis;
     if (test_name == "both_resets") begin
       ring_reset_cycles = RING_RESET_CYCLES - 1;
     end
+    void'($value$plusargs("row_cycles=%d", row_cycles));
+    void'($value$plusargs("gate_margin_rows=%d", gate_margin_rows));
     $display("run %s: clk %0.3f ns, ring_clk 10 ns from %0.2f ns", test_name, period_ns, ring_offset_ns + 1.0);
     load_case();
 
@@ -1461,6 +1540,7 @@ module tb_grassquit_eis;
         configure();
         run_frames(0, frame_count - 1);
       end
+      "paced_frames": run_paced_frames();
       "main_reset": run_main_reset();
       "ring_reset": run_ring_reset();
       "both_resets": run_both_resets();
