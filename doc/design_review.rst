@@ -186,7 +186,11 @@ protocol models that ``make model`` checks.
      - serious
      - A hint for band j+1 is sent only when band j+1 may start, and LEAD
        covers the deepest tile row that a hint can fetch.
-     - top ``pacing``
+     - top ``pacing`` and ``paced_frames``: the AXI model fails a read of a
+       row deeper than the keyframes written so far guarantee. In
+       ``paced_frames``, 142 tiles of frame 1 are fetched while frame 0 is
+       still in a lane, the first just after frame 1's band-0 keyframe, and
+       17 beats read that gate's last row
      - passes
    * - S4
      - An overdue hint with no victim took the tag match ahead of the

@@ -433,13 +433,14 @@ but you should know them before you rely on the block.
 * The project's own equivalence run of the top gives no answer within half an
   hour, so the repository's CI proves the lane alone. The sign-off's
   equivalence check passes at both levels.
-* If you rebuild the top, the repair after its global route sometimes ends
-  its last step with thousands of buffers and a miss of 100 to 220 ps (runs
-  T13, T14 and T17). The repair after the detailed route absorbed it in T17,
-  but its cause is not known.
-* The lane bench's mutant score, 86.7% against the specification's 85%, has
-  little margin.
-* The pacing run paces one frame only.
+* The top is not buffered against crosstalk. The router's crosstalk cures
+  are left out at the top's global route, since with them its repair put
+  back thousands of buffers untimed and missed by 100 to 220 ps (runs T13,
+  T14 and T17, ``runs/T18.rst``). No check of the sign-off covers crosstalk,
+  so run your own signal-integrity analysis at the chip.
+* The top's corridor still holds one-cycle links of 450 to 600 um (the fill
+  relay's inputs, lane 3's configuration and reset, and the walkers'
+  band-open loops). They meet the clock without the cures.
 * The segment stamp of a cache line counts modulo 4, so a line untouched for
   three segments reads as protected. This costs throughput only, never data.
 * The supply feed must be at least as dense as the plan above, or the top's
