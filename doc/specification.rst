@@ -655,9 +655,11 @@ east, and the floorplan follows it.
   It holds each lane's link registers and output buffer beside the lane. The
   sample streams leave at the east end of the corridor.
 * Inside a lane, the eight banks stand in four columns of two at the lane's
-  west and east sides. They are mirrored in pairs so that each pair's pins
-  face one shared channel. The tag store, queue and window select sit between
-  them, and the filter runs along the south edge towards the pins.
+  west and east sides. Every column's pins face the middle of the lane, so
+  that only the outer columns' wires cross an inner column, on M6. The 5 um
+  channel between a side's columns serves the outer column's pins and is
+  kept free of logic. The tag store, queue and window select sit between the
+  sides, and the filter runs along the south edge towards the pins.
 
 Utilization is the standard-cell area, taps included and fill excluded, over
 the core area less the macro footprints. The project's own script measures it

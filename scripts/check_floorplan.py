@@ -14,6 +14,7 @@ PLACED_UTILIZATION_MAX = 0.70
 HALO = 1.0
 MAX_CHAIN = 1000
 LANE_CHANNEL_MAX = 10.0
+BANK_CHANNEL_MAX = 6.0
 DRIVER_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 
 
@@ -176,19 +177,21 @@ def check_pins(fail, layout, level, lanes):
 
 def check_lane_macros(fail, banks):
     fail.check(len(banks) == 8, f"{len(banks)} banks, expected 8")
-    unpaired = []
+    if not banks:
+        return
+    middle = (min(b[1] for b in banks) + max(b[3] for b in banks)) / 2
+    away = [b[0] for b in banks if facing(b[5]) != ("east" if (b[1] + b[3]) / 2 < middle else "west")]
+    fail.check(not away, "every bank's pins face the middle of the lane" + (f"; not so: {away[:4]}" if away else ""))
+    wide = []
     for name, lx, ly, ux, uy, orient in banks:
-        partner = None
-        for other in banks:
-            if other[0] == name or abs(other[2] - ly) > 0.01:
-                continue
-            if facing(orient) == "east" and facing(other[5]) == "west" and other[1] > ux and other[1] - ux <= 12.0:
-                partner = other
-            if facing(orient) == "west" and facing(other[5]) == "east" and other[3] < lx and lx - other[3] <= 12.0:
-                partner = other
-        if partner is None:
-            unpaired.append(name)
-    fail.check(not unpaired, "every bank faces its pair across a shared channel" + (f"; not so: {unpaired[:4]}" if unpaired else ""))
+        side = (lx + ux) / 2 < middle
+        inner = [o for o in banks if o[0] != name and abs(o[2] - ly) < 0.01 and ((o[1] + o[3]) / 2 < middle) == side and
+                 ((facing(orient) == "east" and o[1] > ux) or (facing(orient) == "west" and o[3] < lx))]
+        gaps = [o[1] - ux if facing(orient) == "east" else lx - o[3] for o in inner]
+        if gaps and min(gaps) > BANK_CHANNEL_MAX:
+            wide.append(name)
+    fail.check(not wide, f"channels between a side's bank columns at most {BANK_CHANNEL_MAX} um" +
+               (f"; not so: {wide[:4]}" if wide else ""))
 
 
 def check_top_macros(fail, lanes, staging, stores):
