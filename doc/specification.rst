@@ -892,8 +892,13 @@ all        129,000         162,000             153,382
 =========  ==============  ========  ========  ==========================
 
 The sign-off's size check counts logic cells only, leaving buffers and ties
-aside. It reads 25,725 cells in the lane (run L9) and 50,313 at the top (run
-T17), 153,213 in all.
+aside. It reads 25,725 cells in the lane (runs L9 and L10) and 50,332 at the
+top (run T19), 153,232 in all. The top's synthesis reads the lane's timing
+view, so its count moves a little with the lane's layout: 50,511 cells for
+T19 on L10, against 50,426 for T17 on L9. The check allows 1.5 times the
+cell figure of the locked limits, which it reads as a planned size. Since
+that figure is the ceiling of this table, the check bars 84,000 cells in the
+lane and 150,000 at the top, not 56,000 and 100,000.
 
 The top's synthesized cells fall into these units.
 
