@@ -11,8 +11,8 @@ step, and what the chip must provide and tie around it. The ports and
 registers are specified in the Grassquit-EIS interface description, and the
 design in the Grassquit-EIS specification.
 
-Each figure names the run that made it. Lane L9 and top T17 are the layouts
-signed off from the RTL frozen at commit 3541e22, and their ECO
+Each figure names the run that made it. Lane L10 and top T19 are the layouts
+of release 1.0, signed off from the RTL frozen at commit 3541e22, and their ECO
 configurations are built from them. The runs are recorded in ``runs/``.
 
 What you receive
@@ -105,16 +105,17 @@ only with the installed kit.
 ===============================  ========================  ========================
 figure                           frozen                    ECO
 ===============================  ========================  ========================
-layouts                          lane L9, top T17          ECO of L9 and of T17
+layouts                          lane L10, top T19         ECO of L10 and of T19
 sign-off verdict                 PASS at both levels       PASS at both levels
-setup slack, SS, func            lane +47.9 ps,            lane +44.6 ps,
-                                 top +20.6 ps              top +38.5 ps
-hold slack, FF, func             lane +11.1 ps,            lane +11.3 ps,
-                                 top +9.3 ps               top +9.4 ps
-static drop, worst rail          lane 0.40%, top 1.12%     lane 0.41%, top 1.12%
-power at the workload, TT        246 mW                    247 mW
-cells that the update bans       1 OAI22xp33 at the top    none
-top cells moved by the ECO                                 1.12%
+setup slack, SS, func            lane +52.8 ps,            lane +48.0 ps,
+                                 top +64.2 ps              top +63.0 ps
+hold slack, FF, func             lane +12.2 ps,            lane +12.4 ps,
+                                 top +9.5 ps               top +9.6 ps
+static drop, worst rail          lane 0.35%, top 1.12%     lane 0.35%, top 1.12%
+power at the workload, TT        245.5 mW                  246.2 mW
+cells that the update bans       none                      none
+top cells changed by the ECO                               3 added, 3 resized,
+                                                           none moved
 ===============================  ========================  ========================
 
 The figures come from the whole sign-off of each configuration and, for the
@@ -128,7 +129,7 @@ block on the north and the output scaler on the south. Its own logic and
 seven SRAMs stand at the west end, the four lanes in a row east of them, and
 a corridor of about 32 um along the south edge under the lanes carries the
 top's east-west wiring. The outline is frozen, and the lanes stand where run
-T17 placed them.
+T19 placed them, as in every run before it.
 
 ============  ===================================================
 item          size
@@ -140,7 +141,7 @@ lanes         lane 0 at x = 134.976 um, the others about 8 um
               apart, all at y = 32.670 um
 ============  ===================================================
 
-The block has 641 signal pins (run T17), grouped by edge to match the data
+The block has 641 signal pins (run T19), grouped by edge to match the data
 flow. The pins on the west and east edges are on M4, and those on the north
 and south edges are on M5.
 
@@ -181,8 +182,8 @@ north-south straps per net, each 1.6 um wide and running the die's height,
 with a VDD and VSS pair every 20 um. These straps are the block's supply pins.
 The block has no bumps of its own. The chip's power grid above M9 feeds the
 straps through via stacks, and the places where those stacks land on the
-straps are the block's feed points. The block draws 246 mW at the workload
-(run T17), about 350 mA on each net, and all of it enters through these
+straps are the block's feed points. The block draws 245.5 mW at the workload
+(run T19), about 350 mA on each net, and all of it enters through these
 points.
 
 The specification gives the block 3% of the supply per rail for static drop,
@@ -195,7 +196,8 @@ the feed points, is the chip's and not part of the block's share.
 The table gives the worst drop per rail for feed plans that differ only in
 their feed points. Each row is the sign-off command's static drop analysis on
 the routed top of run T17 with these feed points, at the workload's power of
-246 mW at the typical corner. Each feed point is a 1.6 x 1.6 um landing on
+246 mW at the typical corner. T19 has the same grid and the same power to
+within 1%, and its sign-off reads the same drop. Each feed point is a 1.6 x 1.6 um landing on
 one strap, held at the ideal supply. The points of a plan stand in rows
 across the die, the same rows for both nets, centred on the die's height.
 
@@ -239,7 +241,7 @@ DEF, in the form that sign-off takes as ``[power] sources``. Without options
 it writes the plan that the top's sign-off configuration holds, which feeds
 each strap every 40 um, neighbouring straps 20 um apart along their length,
 with three points over 6 um at each place. Fed so, the top's sign-off reads
-1.12% on VDD and 1.08% on VSS (run T17), and the same analysis run again with
+1.12% on VDD and 1.08% on VSS (runs T17 and T19), and the same analysis run again with
 these points gives the same figures, as the table's last row shows. That plan
 is denser than the minimum above. With ``--feed-pitch`` it writes one
 point every so many um along the straps, and with ``--strap-step 2`` only on
@@ -354,7 +356,7 @@ chains      level             clock         flops per chain
 ==========  ================  ============  ======================
 
 The chain lengths come from tracing the chains through the routed netlists of
-L9 and T17, as the scan shift does. ``make scan-shift-lane`` and ``make
+L10 and T19, as the scan shift does. ``make scan-shift-lane`` and ``make
 scan-shift-top`` shift a pattern through every chain of those levels. Each lane has 8 chains and the
 top 16 of its own.
 

@@ -83,3 +83,28 @@ check                  result
 sign-off, lane ECO     SIGNOFF PASS, 28 checks; IR 0.41%
 sign-off, top ECO      SIGNOFF PASS, 30 checks; IR 1.12%, 247 mW
 =====================  ====================================================
+
+On L10 and T19 (release 1.0)
+----------------------------
+
+The same ECO on the layouts of release 1.0 changes far less. Under the
+updated kit the frozen lane meets setup (+34.1 ps at the slow corner by the
+flow's own extraction) and hold, with no slew or capacitance miss, so the
+lane is kept as it is. The frozen top holds no barred cell, since the repair
+after the detailed route now keeps to the flow's barred list, and meets
+timing under the updated kit (+38.4 ps, hold +10.7 ps) but for four slew
+misses, which the ECO mends with three added buffers and three resized cells
+on eight rerouted nets.
+
+=====  ========  =====  =======  =====  =======  ========  ======
+level  standard  added  resized  moved  removed  replaced  banned
+       cells                                                left
+=====  ========  =====  =======  =====  =======  ========  ======
+lane   33,002    0      0        0      0        0         0
+top    64,845    3      3        0      0        0         0
+=====  ========  =====  =======  =====  =======  ========  ======
+
+The whole sign-off of both ECO configurations passed (lane setup +48.0 ps,
+hold +12.4 ps, IR 0.35%; top setup +63.0 ps, hold +9.6 ps, IR 1.12%,
+246.2 mW), and again with the release bars in the run of
+``runs/release_1.0.rst``.
