@@ -4,7 +4,11 @@ Grassquit-EIS design review
 The plan was reviewed before any design work by readers who had no part in
 it, working concrete cases through it to break it. Rows R1 to R16 are the
 findings of that review. Rows S1 to S5 come from a second review of the plan
-as fixed, which checked the cache, frame and ring protocols again. Every fix
+as fixed, which checked the cache, frame and ring protocols again. Rows L1 to
+L5 come from a review of the walker links of release 1.1 (the specification's
+section Walker links), given only the requirements and the changed
+specification, which worked the cases below cycle by cycle through the RTL
+and in the top bench with added checks, and found no fault. Every fix
 below is in the specification. A row is marked "passes" when its test runs
 and passes, "partly" when part of the test exists, and "open" when it has not
 run. The status is that of the bench and model runs of the commit that last
@@ -209,4 +213,73 @@ protocol models that ``make model`` checks.
        answered with BUSY in its own slot.
      - top ``workload`` (keyframe words back to back, one response each),
        top ``ring_reset``
+     - passes
+   * - L1
+     - A band start and a frame end with the added cycles. The walker opens a
+       band on a copy of the tracker's rows one cycle old, and its band
+       completion reaches the tracker one cycle later. Could it open a row
+       that was retired or rewritten in between, skip a band or take the
+       wrong frame's row, with one-band and multi-band frames, the slot step
+       of two at a frame end, lanes two bands apart and LEAD?
+     - serious
+     - No fault. A row is retired only after every lane has reported its
+       band done, and a walker only waits for a row that it has not
+       finished, so a row that it can open cannot change under its copy. The
+       copies come from one register stage and so show one consistent state.
+     - top ``pacing``, ``paced_frames``, ``frames`` and ``keyframe_slots``,
+       with the bench check that every band opened matches the tracker's
+       live row and slot (built with the internal probes); the review also
+       ran them with lanes 2 and 3 slowed until the lanes were three bands
+       apart
+     - passes
+   * - L2
+     - A main reset in mid-fill, with a vertex read in every stage of the
+       link (a send in the lane's register, a request in the arbiter's slot,
+       a credit on its way back, read data in the store or the lane's
+       register) and fills on the bus. Could a credit be lost or doubled, or a
+       stale read reach a walker?
+     - serious
+     - No fault. The link, the arbiter, the vertex store and the captures all
+       reset on the top's reset in the same cycle. The copies without reset
+       take their reset values in the second cycle of the reset, within its
+       minimum of 64 cycles (see Walker links).
+     - top ``main_reset`` and ``both_resets``; the review also swept the
+       reset over the 27 cycles after a segment start, and ran the four-state
+       check on the link's signals; ``make xcheck``
+     - passes
+   * - L3
+     - A configuration write while lanes walk. The frame registers and the
+       walk enable now reach each walker one cycle late. Does any order of
+       writes that firmware can make over the ring behave differently?
+     - moderate
+     - No fault. The frame registers, the walk enable and the rows reach the
+       walker through the same register stage, so each band start is decided
+       as before, one cycle later. Ring accesses are tens of cycles apart. Lane
+       status in STATUS is read one cycle late.
+     - top ``frames``, ``keyframe_slots``, ``main_reset`` (LEAD written
+       during traffic)
+     - passes
+   * - L4
+     - A miss stall reaching every stage. With a lane's coordinate credits
+       spent, could the vertex read credits deadlock or drop a read when a
+       walker or prefetcher is stalled, in LOAD, or leaves LOAD on a stale
+       segment? Could a seventh read be accepted, or data reach the wrong
+       client?
+     - serious
+     - No fault. A credit returns when the arbiter picks the request,
+       whatever the client does. Both clients leave LOAD only after their
+       sixth read returns, and a client holds at most one request.
+     - top ``backpressure`` and ``frames`` (lane 3 slowed), with the bench
+       check that no read is sent into a held request slot; the check failed
+       on every run with the link's credit left out (runs/T21.rst)
+     - passes
+   * - L5
+     - The vertex arbiter with eight clients of one request slot each, and
+       the lane's one read-data register shared by its walker and prefetcher.
+     - moderate
+     - No fault. Round robin over the held requests lets a request wait at
+       most seven other picks (eight cycles measured). The data register
+       loads every cycle, and each client takes it only in its own valid
+       cycle.
+     - top ``workload`` (3,581 samples per kcycle) and ``offsets``
      - passes

@@ -395,6 +395,32 @@ module tb_grassquit_eis;
       end
     end
   end
+
+  // Check that a vertex read reaches the arbiter only into a free request slot
+  always @(posedge clk) begin
+    if (rst_n && (dut.u_datapath.u_vertex_arbiter.client_send & dut.u_datapath.u_vertex_arbiter.entry_valid) != '0) begin
+      fail($sformatf("vertex read sent into a held request slot, clients %b",
+                     dut.u_datapath.u_vertex_arbiter.client_send & dut.u_datapath.u_vertex_arbiter.entry_valid));
+    end
+  end
+
+  // Check that a walker opens a band only on the rows that the tracker still holds
+  // The walker reads a copy of the tracker's rows one cycle old.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_open_check
+    always @(posedge clk) begin
+      if (rst_n && dut.u_datapath.g_lane[lane].u_walker.open_band) begin
+        automatic logic [1:0] slot = dut.u_datapath.g_lane[lane].u_walker.next_slot;
+        automatic logic [1:0] next = slot + 2'd1;
+        if (!dut.u_control.u_row_tracker.row_valid[slot] || !dut.u_control.u_row_tracker.row_valid[next]
+            || dut.u_control.u_row_tracker.row_index[slot] != dut.u_datapath.g_lane[lane].link_row_index[slot]
+            || dut.u_control.u_row_tracker.row_sequence[slot] != dut.u_datapath.g_lane[lane].link_row_sequence[slot]
+            || dut.u_control.u_row_tracker.row_frame[slot] != dut.u_datapath.g_lane[lane].link_row_frame[slot]
+            || dut.u_control.u_row_tracker.lane_done[slot][lane]) begin
+          fail($sformatf("lane %0d opened a band on slot %0d that the tracker no longer holds as copied", lane, slot));
+        end
+      end
+    end
+  end
 `endif
 
   // Clocks

@@ -95,6 +95,14 @@ module eis_datapath
   logic [2*LANES-1:0][7:0]           vertex_index;
   logic [2*LANES-1:0]                vertex_accept;
   logic [2*LANES-1:0]                vertex_valid;
+  logic [LANES-1:0][63:0]            vertex_data;
+  logic [2*LANES-1:0]                vertex_send;
+  logic [2*LANES-1:0][1:0]           vertex_send_slot;
+  logic [2*LANES-1:0][7:0]           vertex_send_index;
+  logic [2*LANES-1:0]                vertex_credit;
+  logic [2*LANES-1:0]                vertex_return;
+  logic [LANES-1:0]                  walker_band_done;
+  logic [LANES-1:0][1:0]             walker_band_done_slot;
   logic [LANES-1:0]                  next_open;
   logic [LANES-1:0][1:0]             next_slot;
   logic [LANES-1:0][7:0]             next_vertex;
@@ -122,11 +130,11 @@ module eis_datapath
   ) u_vertex_arbiter (
     .clk           (clk),
     .rst_n         (rst_top_n),
-    .client_request(vertex_request),
-    .client_slot   (vertex_slot),
-    .client_index  (vertex_index),
-    .client_accept (vertex_accept),
-    .client_valid  (vertex_valid),
+    .client_send   (vertex_send),
+    .client_slot   (vertex_send_slot),
+    .client_index  (vertex_send_index),
+    .client_credit (vertex_credit),
+    .client_valid  (vertex_return),
     .vtx_rd_req    (vtx_rd_req),
     .vtx_rd_slot   (vtx_rd_slot),
     .vtx_rd_index  (vtx_rd_index),
@@ -136,27 +144,70 @@ module eis_datapath
 
   // Per-lane walk, prefetch, request queue and sample port
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic                             link_walk_enable;
+    logic [1:0][4:0]                  link_frame_stripes;
+    logic [1:0][7:0]                  link_frame_bands;
+    logic [VERTEX_ROW_SLOTS-1:0][7:0] link_row_index;
+    logic [VERTEX_ROW_SLOTS-1:0][8:0] link_row_sequence;
+    logic [VERTEX_ROW_SLOTS-1:0]      link_row_frame;
+    logic [VERTEX_ROW_SLOTS-1:0]      link_row_last;
+    logic [VERTEX_ROW_SLOTS-1:0]      link_band_go;
+
+    // Register the walker's links to the shared units at the lane
+    eis_walker_link u_link (
+      .clk                 (clk),
+      .rst_n               (rst_top_n),
+      .client_request      (vertex_request[2*lane+:2]),
+      .client_slot         (vertex_slot[2*lane+:2]),
+      .client_index        (vertex_index[2*lane+:2]),
+      .client_accept       (vertex_accept[2*lane+:2]),
+      .client_valid        (vertex_valid[2*lane+:2]),
+      .client_data         (vertex_data[lane]),
+      .send_valid          (vertex_send[2*lane+:2]),
+      .send_slot           (vertex_send_slot[2*lane+:2]),
+      .send_index          (vertex_send_index[2*lane+:2]),
+      .send_credit         (vertex_credit[2*lane+:2]),
+      .return_valid        (vertex_return[2*lane+:2]),
+      .return_data         (vtx_rd_data),
+      .shared_walk_enable  (walk_enable),
+      .shared_frame_stripes(frame_stripes),
+      .shared_frame_bands  (frame_bands),
+      .shared_row_index    (row_index),
+      .shared_row_sequence (row_sequence),
+      .shared_row_frame    (row_frame),
+      .shared_row_last     (row_last),
+      .shared_band_go      (band_go),
+      .walk_enable         (link_walk_enable),
+      .frame_stripes       (link_frame_stripes),
+      .frame_bands         (link_frame_bands),
+      .row_index           (link_row_index),
+      .row_sequence        (link_row_sequence),
+      .row_frame           (link_row_frame),
+      .row_last            (link_row_last),
+      .band_go             (link_band_go)
+    );
+
     eis_lane_walker #(
       .LANE(lane)
     ) u_walker (
       .clk             (clk),
       .rst_n           (rst_top_n),
-      .walk_enable     (walk_enable),
-      .frame_stripes   (frame_stripes),
-      .frame_bands     (frame_bands),
-      .row_index       (row_index),
-      .row_sequence    (row_sequence),
-      .row_frame       (row_frame),
-      .row_last        (row_last),
-      .band_go         (band_go),
+      .walk_enable     (link_walk_enable),
+      .frame_stripes   (link_frame_stripes),
+      .frame_bands     (link_frame_bands),
+      .row_index       (link_row_index),
+      .row_sequence    (link_row_sequence),
+      .row_frame       (link_row_frame),
+      .row_last        (link_row_last),
+      .band_go         (link_band_go),
       .vertex_request  (vertex_request[2*lane]),
       .vertex_slot     (vertex_slot[2*lane]),
       .vertex_index    (vertex_index[2*lane]),
       .vertex_accept   (vertex_accept[2*lane]),
       .vertex_valid    (vertex_valid[2*lane]),
-      .vertex_data     (vtx_rd_data),
-      .band_done       (band_done[lane]),
-      .band_done_slot  (band_done_slot[lane]),
+      .vertex_data     (vertex_data[lane]),
+      .band_done       (walker_band_done[lane]),
+      .band_done_slot  (walker_band_done_slot[lane]),
       .coord_valid     (coord_valid[lane]),
       .coord_x         (coord_x[lane]),
       .coord_y         (coord_y[lane]),
@@ -189,8 +240,8 @@ module eis_datapath
       .vertex_accept(vertex_accept[2*lane+1]),
       .vertex_valid (vertex_valid[2*lane+1]),
       // Bound whole columns, and rows to the half for the chroma siting
-      .vertex_column(vtx_rd_data[31:16]),
-      .vertex_half_row(vtx_rd_data[63:47]),
+      .vertex_column(vertex_data[lane][31:16]),
+      .vertex_half_row(vertex_data[lane][63:47]),
       .next_open    (next_open[lane]),
       .next_slot    (next_slot[lane]),
       .next_vertex  (next_vertex[lane]),
@@ -265,7 +316,20 @@ module eis_datapath
     end
   end
 
-  assign lane_busy = walk_busy | port_busy;
+  // Capture band completions and lane status beside the shared units
+  always_ff @(posedge clk) begin
+    if (!rst_top_n) begin
+      band_done <= '0;
+      lane_busy <= '0;
+    end else begin
+      band_done <= walker_band_done;
+      lane_busy <= walk_busy | port_busy;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    band_done_slot <= walker_band_done_slot;
+  end
 
   // Fetch tiles and drive the fill bus
   eis_fill_engine u_fill_engine (

@@ -5,10 +5,10 @@ module eis_vertex_arbiter #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
-  input  logic [CLIENTS-1:0]      client_request,
+  input  logic [CLIENTS-1:0]      client_send,
   input  logic [CLIENTS-1:0][1:0] client_slot,
   input  logic [CLIENTS-1:0][7:0] client_index,
-  output logic [CLIENTS-1:0]      client_accept,
+  output logic [CLIENTS-1:0]      client_credit,
   output logic [CLIENTS-1:0]      client_valid,
   output logic                  vtx_rd_req,
   output logic [1:0]            vtx_rd_slot,
@@ -19,6 +19,10 @@ module eis_vertex_arbiter #(
 
   localparam int INDEX_BITS = $clog2(CLIENTS);
 
+  logic [CLIENTS-1:0]      entry_valid;
+  logic [CLIENTS-1:0][1:0] entry_slot;
+  logic [CLIENTS-1:0][7:0] entry_index;
+  logic [CLIENTS-1:0]      client_accept;
   logic                  pick_valid;
   logic [INDEX_BITS-1:0] pick;
   logic [INDEX_BITS-1:0] last;
@@ -29,11 +33,32 @@ module eis_vertex_arbiter #(
   logic                  return_second_valid;
   logic [INDEX_BITS-1:0] return_second_owner;
 
+  // Hold each client's request until it is picked
+  // A client sends one request and waits for its credit, so a new request never meets a held one.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      client_credit <= '0;
+    end else begin
+      entry_valid <= (entry_valid & ~client_accept) | client_send;
+      client_credit <= client_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CLIENTS; c++) begin
+      if (client_send[c]) begin
+        entry_slot[c] <= client_slot[c];
+        entry_index[c] <= client_index[c];
+      end
+    end
+  end
+
   // Pick the next client
   eis_round_robin #(
     .CLIENTS(CLIENTS)
   ) u_pick (
-    .request   (client_request),
+    .request   (entry_valid),
     .last      (last),
     .pick_valid(pick_valid),
     .pick      (pick)
@@ -57,8 +82,8 @@ module eis_vertex_arbiter #(
     end else if (load) begin
       vtx_rd_req <= pick_valid;
       if (pick_valid) begin
-        vtx_rd_slot <= client_slot[pick];
-        vtx_rd_index <= client_index[pick];
+        vtx_rd_slot <= entry_slot[pick];
+        vtx_rd_index <= entry_index[pick];
         owner <= pick;
         last <= pick;
       end
