@@ -153,7 +153,8 @@ $(TOP)/results/2_floorplan.odb: $(TOP)/results/1_synth.odb $(TOP)/stamps/floorpl
 floorplan-top: $(TOP)/results/2_floorplan.odb
 
 $(TOP)/stamps/place: FORCE
-	@scripts/stamp.sh $@ flow/top/config.mk flow/top/pins.tcl flow/scan_stitch.tcl flow/dont_use.tcl flow/write_def.tcl
+	@scripts/stamp.sh $@ flow/top/config.mk flow/top/pins.tcl flow/top/place_anchors.tcl flow/top/place_release.tcl \
+	  flow/scan_stitch.tcl flow/dont_use.tcl flow/write_def.tcl
 
 $(TOP)/results/3_place.def: $(TOP)/results/2_floorplan.odb $(TOP)/stamps/place
 	@echo "place-top: global placement, pins, scan stitch, repair and detailed placement"
@@ -190,13 +191,23 @@ check-floorplan:
 	    --lef $(LANE)/views/eis_lane.lef; \
 	fi
 
-# Show that the check fails on a floorplan that breaks every target
+# Show that the check fails on a floorplan that breaks every target, and on a relay beside lane 3
 check-floorplan-bad:
 	@if python3 scripts/check_floorplan.py lane tests/cases/floorplan_bad/lane.def tests/cases/floorplan_bad/config.mk; then \
 	  echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; \
 	else \
 	  echo "check-floorplan-bad: the check failed, as it must"; \
 	fi
+	@test -f $(TOP)/results/3_place.def || (echo "check-floorplan-bad: no placed top; run make place-top"; exit 1)
+	@python3 scripts/move_cells.py $(TOP)/results/3_place.def 'u_fill_relay\.' 600 $(TOP)/results/3_place_relay_moved.def
+	@if python3 scripts/check_floorplan.py top $(TOP)/results/3_place_relay_moved.def flow/top/config.mk \
+	    --lef $(LANE)/views/eis_lane.lef > $(TOP)/reports/floorplan_relay_moved.txt; then \
+	  echo "check-floorplan-bad: the check passed a relay beside lane 3"; exit 1; \
+	fi
+	@grep "FAIL: fill relay" $(TOP)/reports/floorplan_relay_moved.txt
+	@test "$$(grep -c '^FAIL' $(TOP)/reports/floorplan_relay_moved.txt)" = 1 || \
+	  (echo "check-floorplan-bad: more than the relay failed"; grep '^FAIL' $(TOP)/reports/floorplan_relay_moved.txt; exit 1)
+	@echo "check-floorplan-bad: the relay beside lane 3 failed the check, as it must"
 
 # Models and cases of others
 model:

@@ -645,15 +645,17 @@ on the north and the output scaler on the south. The data flows from west to
 east, and the floorplan follows it.
 
 * The west end holds the top's own region. The AXI registers sit at the west
-  edge with the staging buffer beside them, then the fill engine, the mesh
-  evaluator, the interpolator and the six mesh and keyframe stores. The ring
-  node and the scan ports sit at the north edge of this region.
+  edge with the staging buffer beside them, then the fill engine with its
+  fetch queues, the mesh evaluator, the row tracker and the six mesh and
+  keyframe stores. The ring node and the scan ports sit at the north edge of
+  this region.
 * The four lanes stand in one row east of it, lane 0 nearest the fill engine,
   separated by plain channels of at most 10 um.
-* A corridor along the south edge, under the lanes, carries the fill bus, the
-  coordinate streams, hints, tile requests and the returning sample streams.
-  It holds each lane's link registers and output buffer beside the lane. The
-  sample streams leave at the east end of the corridor.
+* A corridor along the south edge, under the lanes, carries the fill bus,
+  the walkers' links to the shared units, tile requests and the returning
+  sample streams. Each lane's walker, prefetcher and walker link stand in the
+  corridor under that lane, and the fill relay at mid-strip. The sample
+  streams leave at the east end of the corridor.
 * Inside a lane, the eight banks stand in four columns of two at the lane's
   west and east sides. Every column's pins face the middle of the lane, so
   that only the outer columns' wires cross an inner column, on M6. The 5 um
@@ -849,9 +851,12 @@ Links between the top and the lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every link is one cycle from the top's launch register to the lane's input
-register. The longest is about 550 um, from the interpolator to lane 3, and
-the sample link from lane 0 to the port register at the east end is nearly as
-long. After 30 ps of uncertainty, the registers' own delay and the clock skew
+register. The first plan had the interpolator in the own region, so its
+coordinate link to lane 3 would have been about 550 um, and the sample link
+from lane 0 to the port register at the east end is nearly as long. Since
+release 1.1 the interpolator of each lane stands under its lane (see Walker
+links), and the longest links are those from the own region to lane 3's
+walker link, about 430 um. After 30 ps of uncertainty, the registers' own delay and the clock skew
 between the two taps, about 850 ps remain, so the repeated wire must stay
 below about 1.5 ps per um. The fill bus, hints and tile requests may take a
 register stage at mid-strip as a fallback, which their credits tolerate. The
@@ -862,6 +867,98 @@ fill engine to lane 3 (540 um), 32 ps short of the cycle (run T7). The bus to
 lanes 2 and 3 therefore takes the fallback stage, a relay register at
 mid-strip. The bus has no flow control, so those lanes simply receive each
 row one cycle later. Lanes 0 and 1 stay on the direct bus.
+
+Walker links
+~~~~~~~~~~~~
+
+Each lane's walker and prefetcher stand in the corridor under their own lane,
+so that the coordinate and hint links are short. Their links to the shared
+units in the top's own region then cross the corridor, and each is a single
+register-to-register stage with no logic at either end. The lane end of these
+links is the walker link (``u_link``), one for each lane, and the own-region
+end sits at the region's east edge. No handshake crosses the corridor twice
+within one cycle. This was not so in release 1.0, where the vertex read
+handshake and the band-open loop of lane 3's walker crossed the corridor twice
+in one cycle and the placer spread each walker over up to 380 um (run T18).
+
+==================  =====================================  ===================================
+link                lane end                               own-region end
+==================  =====================================  ===================================
+vertex requests     a request register for the walker and  one request slot for each client in
+                    the prefetcher, sent while the client  the vertex arbiter, which returns
+                    holds its credit                       the credit when it takes the request
+vertex read data    the read data and each client's valid  the vertex store's read register and
+                    registered at the lane                 the arbiter's owner registers
+frame and row       copies of the frame registers, the     the register file and the row
+state               walk enable, and the row tracker's     tracker
+                    rows and band starts
+band completions    the walker's own ``band_done``         a capture register beside the row
+                                                           tracker
+lane status         the walker and sample port's busy      a capture register beside the
+                                                           register file
+==================  =====================================  ===================================
+
+A client (walker or prefetcher) may have one vertex read request outstanding
+toward the arbiter. The walker link accepts the client's request at once while
+it holds the credit, sends it, and takes the credit back when the arbiter has
+picked the request. A client therefore issues a read at most every four
+cycles, so the six reads of a segment take about 24 cycles in place of 6. The
+walker reads them once a segment of 1,024 or 2,048 cycles, and the top bench's
+workload measured 3,581 samples per kcycle against 3,598 before.
+
+The read data reach the walker one cycle later than before. The frame and row
+state that the walker uses to open a band trails the shared registers by one
+cycle, and a completed band reaches the row tracker one cycle later. Both are
+safe because a row slot is retired only after every lane has reported its
+band done, and a walker never waits on a slot that it has finished, so a copy
+that is one cycle old never opens a band whose row is gone. The copies have
+no reset of their own and take their reset values in the second cycle of a
+main reset, which the reset's minimum of 64 cycles covers. Lane status in
+the STATUS register is read one cycle late.
+
+The fetch queues are the fill engine's request queues. The fill engine's
+arbiter reads each queue's head and pops it in the same cycle, so the queues
+stand beside the fill engine, and a lane's tile requests reach the queue's
+capture register over the tile request link.
+
+Placement of the link registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The placer draws each register to its largest load. A shared register that
+feeds all four lanes ends up over lane 2, and a unit's registers spread along
+the corridor. The top's placement therefore places the link registers by
+query before global placement, holds them there for it, and frees them for
+detailed placement.
+
+===============================================  ==========================================
+registers                                        place during global placement
+===============================================  ==========================================
+shared registers that drive or are driven from   x 105 to 131 um, the east edge of the own
+a lane, the relay or a walker link, and the      region, in the corridor
+band completion and status captures
+other registers of the shared units (fill        where a first placement puts them, with
+engine, fetch queues, vertex arbiter, control)   these units fenced into the own region
+fill relay                                       mid-strip, x 362 to 402 um, just east of
+                                                 lane 1's fill pins
+walker link of lane k                            the first 30 um of lane k's corridor
+                                                 section
+coefficient write registers of lane k            halfway from the own region to lane k
+reset pipeline of lane k                         its three stages at thirds of the way from
+                                                 the own region to lane k
+===============================================  ==========================================
+
+The fence of the first placement is removed before the real one, so that
+buffers and the corridor's logic are never pushed out of the own region. The
+relay stands east of lane 1's fill pins (x 317 to 360 um), because over those
+pins the direct bus and the relay's outputs would both run in the corridor.
+Its centre lies 33 um east of the middle of the die and about halfway along
+the 490 um from the fill engine's bus registers to lane 3's fill pins.
+
+The floorplan check holds the placed top to these places and extents: the
+relay's registers centred within 40 um of mid-strip, each lane's walker,
+prefetcher and link registers within 140 um and centred under their lane,
+and every cell of the fill engine, register file and row tracker west of
+lane 0.
 
 Static IR drop
 ~~~~~~~~~~~~~~

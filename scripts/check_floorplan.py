@@ -15,6 +15,9 @@ HALO = 1.0
 MAX_CHAIN = 1000
 LANE_CHANNEL_MAX = 10.0
 BANK_CHANNEL_MAX = 6.0
+RELAY_OFFSET_MAX = 40.0
+WALKER_SPAN_MAX = 140.0
+SHARED_UNITS = ("u_datapath.u_fill_engine", "u_control.u_register_file", "u_control.u_row_tracker")
 DRIVER_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 
 
@@ -311,6 +314,60 @@ def check_pin_layers(fail, layout, level):
 MACRO_MASTERS = {"fakeram_256x64", "fakeram7_256x256", "eis_lane"}
 
 
+def unit_cells(layout, sizes, prefix):
+    cells = []
+    for name, (master, x, y, _) in layout["components"].items():
+        if master not in sizes or master == "eis_lane" or master.startswith("fakeram"):
+            continue
+        plain = name.replace("\\", "")
+        if plain.startswith(prefix + "."):
+            cells.append((plain, x + sizes[master][0] / 2))
+    return cells
+
+
+def check_top_placement(fail, layout, sizes, lanes):
+    if len(lanes) != 4:
+        fail.check(False, "four lanes to place the top's units against")
+        return
+    lanes = sorted(lanes, key=lambda b: b[1])
+    lx, _, ux, _ = layout["die"]
+    middle = (lx + ux) / 2
+
+    # Fill relay at mid-strip
+    relay = unit_cells(layout, sizes, "u_fill_relay")
+    registers = [x for name, x in relay if re.search(r"\$_S?DFF", name)]
+    if not registers:
+        fail.check(False, "fill relay registers found")
+    else:
+        centre = sum(registers) / len(registers)
+        fail.check(abs(centre - middle) <= RELAY_OFFSET_MAX,
+                   f"fill relay's {len(registers)} registers centred at x {centre:.1f}, within {RELAY_OFFSET_MAX:.0f} um of mid-strip ({middle:.1f})")
+
+    # Each lane's walker, prefetcher and link together under the lane
+    for lane, (name, west, _, east, _, _) in enumerate(lanes):
+        # The link's input logic lies along the crossing, so only its registers count
+        cells = []
+        for unit in ("u_walker", "u_prefetcher"):
+            cells += unit_cells(layout, sizes, f"u_datapath.g_lane[{lane}].{unit}")
+        cells += [(n, x) for n, x in unit_cells(layout, sizes, f"u_datapath.g_lane[{lane}].u_link")
+                  if re.search(r"\$_S?DFF", n)]
+        if not cells:
+            fail.check(False, f"walker of lane {lane} found")
+            continue
+        xs = sorted(x for _, x in cells)
+        centre = sum(xs) / len(xs)
+        fail.check(xs[-1] - xs[0] <= WALKER_SPAN_MAX and west <= centre <= east,
+                   f"lane {lane}'s walker, prefetcher and link registers: {len(xs)} cells from x {xs[0]:.1f} to {xs[-1]:.1f}, "
+                   f"at most {WALKER_SPAN_MAX:.0f} um, centred at {centre:.1f} under the lane ({west:.1f} to {east:.1f})")
+
+    # Shared units in the own region
+    for unit in SHARED_UNITS:
+        cells = unit_cells(layout, sizes, unit)
+        out = [name for name, x in cells if x > lanes[0][1]]
+        fail.check(cells and not out, f"{unit}: {len(cells)} cells west of lane 0 (x {lanes[0][1]:.1f})" +
+                   (f"; not so: {len(out)}, such as {out[:2]}" if out else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed level to its floorplan and scan targets")
     parser.add_argument("level", choices=["lane", "top"])
@@ -343,6 +400,7 @@ def main():
         check_lane_macros(fail, banks)
     else:
         check_top_macros(fail, lanes, staging, banks)
+        check_top_placement(fail, layout, sizes, lanes)
     check_chains(fail, layout, args.level)
 
     print(f"check_floorplan: {fail.checks - fail.count} passed, {fail.count} failed")

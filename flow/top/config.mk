@@ -49,7 +49,10 @@ export IO_PLACER_V = M5
 # At 0.55 the fill engine's logic spread and its worst path ended the global route 12 ps short (T18);
 # at 0.60 and 0.65 the stage ended at +33 and +19 ps (T19, T20).
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+# Link registers stand where the data flow puts them during global placement (see the specification,
+# Floorplan), and are freed before the scan chains are stitched.
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/top/place_anchors.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/top/place_release.tcl
 export SCAN_CHAINS = 16
 export SCAN_CHAIN_FIRST = 32
 
