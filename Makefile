@@ -220,6 +220,7 @@ cases:
 include ci.mk
 include scan.mk
 include handoff.mk
+include links.mk
 
 FORCE:
 

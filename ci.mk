@@ -166,7 +166,7 @@ bench-probes-bad: $(PROBES)/Vtb_grassquit_eis
 
 # Every check of a landing, in order
 CI_STEPS := xcheck xcheck-bad bench-probes bench-probes-bad signoff-lane-function signoff-top-function place-lane check-place-lane check-place-bad \
-  $(EQUIVALENCE_LANE) early-lane lane-abstract place-top check-place-top early-top check-floorplan check-floorplan-bad handoff-bad
+  $(EQUIVALENCE_LANE) early-lane lane-abstract place-top check-place-top early-top check-floorplan check-floorplan-bad link-table link-table-bad handoff-bad
 
 ci:
 	@start=$$(date +%s); count=0; total=$(words $(CI_STEPS)); \
