@@ -45,6 +45,7 @@
   "rtl/top/eis_vertex_arbiter.sv",
   "rtl/top/eis_vertex_store.sv",
   "rtl/top/eis_walk_axis.sv",
+  "rtl/top/eis_walker_link.sv",
   "rtl/top/grassquit_eis.sv"
  ],
  "inc": [],
