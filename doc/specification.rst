@@ -692,8 +692,10 @@ and their channels, because the corridor has room for the cells. The routed
 top of run T17 places 69,084 of its cells, buffers included, in the corridor
 and 24,265 in the own region.
 
-The RTL is frozen at commit 3541e22, whose RTL both signed-off layouts were
-built from. From then on an RTL change needs a reason from a report, a review
+The RTL of release 1.0 was frozen at commit 3541e22. Release 1.1 changed the
+top's links between the walkers and the shared units, for the reasons of
+runs/T18.rst (see Walker links), and its RTL is frozen at commit 8abdfa7.
+From a freeze on, an RTL change needs a reason from a report, a review
 finding or a failing test, and the record of the run that follows names it.
 The freeze fixes the outline of each level that the lane's 52% starting
 utilization gives. ``scripts/outline.py`` computes it from the synthesized
@@ -980,13 +982,14 @@ synthesis at full function gave about 25,700 a lane, with the miss queue at 16
 entries, and about 50,000 at the top, so at RTL freeze the top's planned size
 became 50,000. Each level's ceiling is twice its planned size.
 
-=========  ==============  ========  ========  ==========================
-level      first estimate  planned   ceiling   synthesized, commit 3541e22
-=========  ==============  ========  ========  ==========================
-lane       28,000          28,000    56,000    25,739
-top        17,000          50,000    100,000   50,426
-all        129,000         162,000             153,382
-=========  ==============  ========  ========  ==========================
+=========  ==============  ========  ========  ===========  ===========
+level      first estimate  planned   ceiling   synthesized  synthesized
+                                               at 3541e22   at 8abdfa7
+=========  ==============  ========  ========  ===========  ===========
+lane       28,000          28,000    56,000    25,739       25,739
+top        17,000          50,000    100,000   50,426       52,234
+all        129,000         162,000             153,382      155,190
+=========  ==============  ========  ========  ===========  ===========
 
 The sign-off's size check counts logic cells only, leaving buffers and ties
 aside. It reads 25,725 cells in the lane (runs L9 and L10) and 50,332 at the
@@ -1035,6 +1038,11 @@ the step along a row and its change from row to row) and two 44-bit adders,
 about 2,170 cells an axis. The four walkers alone hold more cells than the
 first estimate gave the whole top. Most of the rest is the fill engine, with
 its 16 staging slots, and the mesh evaluator.
+
+The table is that of commit 3541e22. At commit 8abdfa7 the four walker links
+add 1,091 cells, the vertex arbiter's request slots take it from about 220 to
+428, and the walkers and prefetchers read 22,773 and 5,429 (synthesis of run
+T23), 52,234 in all.
 
 Other limits
 ~~~~~~~~~~~~

@@ -64,6 +64,15 @@ T18  top    final, GDS      +62.6    0          +10.8    3         0      n/a   
 T19  top    final, GDS      +41.2    0          +10.4    56        0      68,218     T18 at density 0.60; global route +33.1;
                                                                                       see T18.rst
 T20  top    global route    +19.3    0          n/a      61        n/a    n/a        T18 at density 0.65; see T18.rst
+L11  lane   final, views    +16.5    0          +11.3    0         0      10,463     M5 pairs inside one routing cell, no M6 in
+                                                                                      the filter strip; see L11.rst
+T21  top    detailed route  n/a      n/a        n/a      626       330+   n/a        walker links (RTL of 1.1), link registers
+                                                                                      placed by query, on L10; global route +12.0;
+                                                                                      router stopped after 12 rounds; see T21.rst
+T22  top    global route    -278.9   -24,187    n/a      1,283     n/a    n/a        T21's tree with the router's crosstalk
+                                                                                      cures; see T21.rst
+T23  top    final, GDS      +48.3    0          +4.1     1,061     0      68,483     T21's flow on L11; global route -21.0;
+                                                                                      release 1.1; see T21.rst
 ===  =====  ==============  =======  =========  =======  ========  =====  =========  ==============================================
 
 Bench and model runs
