@@ -145,7 +145,10 @@ at x = 380.6 um, each lane's walker, prefetcher and link registers span 81 to
 the fill engine, register file and row tracker lies west of lane 0.
 
 The link table of the routed T23 lists 3,045 paths over 150 um, against
-137,596 in T19:
+137,596 in T19. Both tables, written by ``scripts/link_table.py`` from the
+links that ``make link-table`` found, are ``runs/links_T19.rst`` and
+``runs/links_T23.rst``; the CSV of every path stays in the build.
+
 
 =====================  ======  ============  ==========  ==========================================
 group                  paths   longest (um)  its slack   why it is not shorter

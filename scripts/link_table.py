@@ -183,9 +183,11 @@ def write_csv(path, links):
             writer.writerow([link["group"], link["start"], link["end"], f"{link['distance']:.3f}", f"{link['slack']:.1f}"])
 
 
-def write_rst(path, header, stats, links, groups, design):
+def write_rst(path, header, stats, links, groups, design, run=None):
     title = f"Long links of {design}"
     lines = [title, "=" * len(title), ""]
+    if run:
+        lines = [f".. Written by scripts/link_table.py from the links of run {run}", ""] + lines
     lines.append(f"The table lists every one-cycle register-to-register path of {design} whose ends lie more than "
                  f"{header['distance'].split()[1]} um apart, measured as the Manhattan distance between the "
                  f"start's data output pin and the endpoint's data pin. It was read from {header['stage']} with "
@@ -238,6 +240,7 @@ def main():
     parser.add_argument("--rst", required=True)
     parser.add_argument("--csv", required=True)
     parser.add_argument("--design", default="grassquit_eis")
+    parser.add_argument("--run", help="run named in a note at the top of the table")
     arguments = parser.parse_args()
 
     header, stats, links = read_links(arguments.links)
@@ -252,7 +255,7 @@ def main():
     links.sort(key=lambda link: (GROUPS.index(link["group"]), -link["distance"], link["start"], link["end"]))
 
     write_csv(arguments.csv, links)
-    write_rst(arguments.rst, header, stats, links, groups, arguments.design)
+    write_rst(arguments.rst, header, stats, links, groups, arguments.design, arguments.run)
 
     # Print the summary
     print(f"link-table: {len(links)} paths over {header['distance'].split()[1]} um in {header['stage']}, "
