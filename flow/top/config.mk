@@ -78,7 +78,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top/global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/route_repair.tcl
-export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+# Pad hold to 20 ps on extracted wires: flat timing read the AXI inputs into the fill engine 8 ps worse
+# than the top's own sign-off did (-0.7 ps against +7.3 ps, run T23).
+export ROUTE_HOLD_MARGIN = 20
 # Keep setup margin through the last repair: its own extraction read 4 to 6 ps where sign-off read -0.9 ps.
 export ROUTE_SETUP_MARGIN = 15
 
