@@ -62,7 +62,9 @@ export TNS_END_PERCENT = 100
 # Aim past the clock before routing: the routed wires cost the long links across the corridor more
 # than the estimates do.
 export SETUP_SLACK_MARGIN = 40
-export HOLD_SLACK_MARGIN = 10
+# Flat timing read the AXI inputs into the fill engine 8 ps worse than the top's own sign-off did
+# (-0.7 ps against +7.3 ps, T23), so the repairs before routing pad hold to 15 ps.
+export HOLD_SLACK_MARGIN = 15
 
 # Clock tree
 # A trunk along the corridor feeds a tap at each lane's clock pin and at each register group.
@@ -78,9 +80,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top/global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/route_repair.tcl
-# Pad hold to 20 ps on extracted wires: flat timing read the AXI inputs into the fill engine 8 ps worse
-# than the top's own sign-off did (-0.7 ps against +7.3 ps, run T23).
-export ROUTE_HOLD_MARGIN = 20
+# The repair on extracted wires keeps 10 ps of hold: at 20 it could not raise the worst end and
+# undid both its rounds (T24).
+export ROUTE_HOLD_MARGIN = 10
 # Keep setup margin through the last repair: its own extraction read 4 to 6 ps where sign-off read -0.9 ps.
 export ROUTE_SETUP_MARGIN = 15
 
