@@ -944,6 +944,8 @@ fill relay                                       mid-strip, x 362 to 402 um, jus
                                                  lane 1's fill pins
 walker link of lane k                            the first 30 um of lane k's corridor
                                                  section
+sample port registers of every lane              the last 30 um of the corridor, beside the
+                                                 sample pins
 coefficient write registers of lane k            halfway from the own region to lane k
 reset pipeline of lane k                         its three stages at thirds of the way from
                                                  the own region to lane k

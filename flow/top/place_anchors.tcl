@@ -53,6 +53,9 @@ proc unit_of {name} {
   if {[regexp {^u_control\.g_lane_reset\[(\d)\]\.u_lane_reset_pipeline\.stages\[(\d)\]} $name -> lane stage]} {
     return reset${lane}_$stage
   }
+  if {[regexp {^u_datapath\.g_lane\[\d\]\.u_sample_port\.sample_(valid|data|last)} $name]} {
+    return sample_port
+  }
   if {[regexp {^u_datapath\.(band_done|band_done_slot|lane_busy)\[} $name]} {
     return region_edge
   }
@@ -173,6 +176,12 @@ foreach pin [[[$block findInst [lindex $lanes 1 0]] getMaster] getMTerms] {
 }
 place_group [dict get $groups relay] $relay_west [expr {$relay_west + 40.0}] $corridor_bottom $corridor_top
 puts "Anchor: [llength [dict get $groups relay]] fill relay registers at x [format %.1f $relay_west] to [format %.1f [expr {$relay_west + 40.0}]]"
+
+# Sample port registers at the east end, beside the output pins
+# Their outputs have only what the 400 ps output budget leaves; the lane's link to them has a cycle.
+place_group [dict get $groups sample_port] [expr {$die_width - 32.0}] [expr {$die_width - 2.0}] \
+  $corridor_bottom $corridor_top
+puts "Anchor: [llength [dict get $groups sample_port]] sample port registers at x [format %.1f [expr {$die_width - 32.0}]] to [format %.1f [expr {$die_width - 2.0}]]"
 
 # Each lane's link registers at the west end of its corridor section
 # Coefficient write registers halfway from the own region to the lane, and the lane's reset
