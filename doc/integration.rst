@@ -428,21 +428,23 @@ but you should know them before you rely on the block.
 * The 14-cycle hit latency at the top is measured on the RTL only, since the
   bench that also runs the netlists reaches no internal net. The lane's 12
   cycles are measured on its own.
-* The frozen top holds one OAI22xp33, which the repair after its detailed
-  route placed although the flow bars xp33 drives. The installed kit allows
-  it, and the ECO configuration replaces it by an OAI22xp5.
-* One buffer at the west end of the top's clock trunk drives nothing.
-* The project's own equivalence run of the top gives no answer within half an
-  hour, so the repository's CI proves the lane alone. The sign-off's
+* The project's own equivalence run of the top gives no answer within half
+  an hour, so the repository's CI proves the lane alone. The sign-off's
   equivalence check passes at both levels.
 * The top is not buffered against crosstalk. The router's crosstalk cures
-  are left out at the top's global route, since with them its repair put
-  back thousands of buffers untimed and missed by 100 to 220 ps (runs T13,
-  T14 and T17, ``runs/T18.rst``). No check of the sign-off covers crosstalk,
-  so run your own signal-integrity analysis at the chip.
-* The top's corridor still holds one-cycle links of 450 to 600 um (the fill
-  relay's inputs, lane 3's configuration and reset, and the walkers'
-  band-open loops). They meet the clock without the cures.
+  are left out at the top's global route, since with them its repair puts
+  back thousands of buffers untimed and misses by 100 to 280 ps. Release 1.1
+  tried them again with the corridor laid out by its data flow: 29,584
+  buffers, and -278.9 ps at the end of the stage against +12.0 ps without
+  them (run T22, ``runs/T21.rst``). No check of the sign-off covers
+  crosstalk, so run your own signal-integrity analysis at the chip.
+* The corridor keeps one-cycle links of up to 609 um, each a single
+  register-to-register stage between the own region and lane 3's end of the
+  corridor, or between a lane and the sample ports at the east end. The
+  longest are the top's reset to lane 3's sample port, lane 3's status,
+  lane 0's samples, lane 3's fetch credit, walk enable, band completion and
+  vertex data, with at least 125 ps of slack (run T26, ``runs/T21.rst``). No
+  handshake crosses the corridor twice in one cycle.
 * The segment stamp of a cache line counts modulo 4, so a line untouched for
   three segments reads as protected. This costs throughput only, never data.
 * The supply feed must be at least as dense as the plan above, or the top's

@@ -77,6 +77,23 @@ hold, flow's end         +12.3 ps         +11.3 ps
 router violations        0                0
 =======================  ===============  ===============
 
+The whole sign-off of L11 (the recording run of release 1.1) passes, and
+shows what the fix cost:
+
+=======================  ===============  ===============
+sign-off figure          L10              L11
+=======================  ===============  ===============
+setup slack, SS          +52.8 ps         +32.9 ps
+hold slack, FF           +12.2 ps         +10.5 ps
+static drop              0.35%            0.88%
+clock skew               29.1 ps          33.4 ps
+power                    45.8 mW          45.7 mW
+=======================  ===============  ===============
+
+The drop rose because the filter strip's cells now reach the M6 grid through
+the M5 straps alone, up to 12 um. It stays within the lane's 1% share of the
+3% limit, with 0.12 points to spare.
+
 What was not settled
 --------------------
 

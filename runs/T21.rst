@@ -116,8 +116,8 @@ its last step puts them back. The cures therefore stay out
 (``tools/top_global_route.tcl``). A second placement was not tried, since the
 first did not close at the stage.
 
-On lane L11 (T23, T24)
-----------------------
+On lane L11 (T23 to T26)
+------------------------
 
 T23 is T21's flow on lane L11 (runs/L11.rst), whose M6 straps no longer
 stand in the filter strip. Its global route ended 1,061 tracks over (1,380
@@ -125,58 +125,81 @@ before repair, the tightest cell 126% at (335, 2) um, over lane 1's fill pins)
 and -21.0 ps at the stage's end, yet the detailed route reached no violation
 in four rounds, where T21's had stopped improving at 330. Why the lane's grid
 made that difference was not settled. The flow ended at +48.3 ps setup and
-+4.1 ps hold. It gave the same figures at 6 and at 8 threads, and T23 at 8
-threads is the layout of release 1.1.
++4.1 ps hold, the same at 6 and at 8 threads, and T23's whole sign-off
+passed (setup +61.5 ps, hold +7.3 ps). Flat timing failed it, though: hold
+-0.7 ps on four AXI data inputs into the fill engine's port registers,
+which the top's own sign-off read 8 ps better.
+
+=====  ================================================  =====================================
+run    change                                            result
+=====  ================================================  =====================================
+T24    the repair on extracted wires keeps 20 ps of      727 hold buffers, then both rounds
+       hold, not 10                                      undone: the worst end did not move
+T25    the repairs before routing keep 15 ps of hold,    flat hold +10.0 ps, but flat setup
+       the one after it 10                               -14.8 ps at ``sample_valid[0]``: lane
+                                                         0's sample port stood mid-strip,
+                                                         320 um from its pins
+T26    T25, and the sample port registers placed at the  flat timing passes; the release's
+       east end beside the sample pins                   layout
+=====  ================================================  =====================================
+
+The sample port's output register has only what the 400 ps output budget
+leaves, so it belongs beside the pins, as the specification's floorplan
+says. The lane's link into it is a plain one-cycle link of up to 550 um.
 
 =================================  ==============  ==============
-figure                             T19 (1.0)       T23 (1.1)
+figure                             T19 (1.0)       T26 (1.1)
 =================================  ==============  ==============
-placement, after repair            +49.1 ps        +51.0 ps
-global route overflow              56              1,061
-end of global route                +33.1 ps        -21.0 ps
-flow's end, setup                  +41.2 ps        +48.3 ps
-flow's end, hold                   +10.4 ps        +4.1 ps
+placement, after repair            +49.1 ps        -45.4 ps
+global route overflow              56              1,089
+end of global route                +33.1 ps        +59.8 ps
+flow's end, setup                  +41.2 ps        +57.6 ps
+flow's end, hold                   +10.4 ps        +11.9 ps
 router violations                  0               0
 =================================  ==============  ==============
 
-The placed T23 passes the floorplan check: the relay's registers are centred
-at x = 380.6 um, each lane's walker, prefetcher and link registers span 81 to
-88 um under their lane (lane 3 from x = 563.5 to 644.8 um), and every cell of
+The placement figure of T26 is the estimate before the clock tree, with the
+sample ports held at the east end; the tree's repair ends at +45.0 ps.
+
+The placed T26 passes the floorplan check: the relay's registers are centred
+at x = 378.6 um, each lane's walker, prefetcher and link registers span 71 to
+94 um under their lane (lane 3 from x = 564.2 to 635.4 um), and every cell of
 the fill engine, register file and row tracker lies west of lane 0.
 
-The link table of the routed T23 lists 3,045 paths over 150 um, against
+The link table of the routed T26 lists 3,369 paths over 150 um, against
 137,596 in T19. Both tables, written by ``scripts/link_table.py`` from the
 links that ``make link-table`` found, are ``runs/links_T19.rst`` and
-``runs/links_T23.rst``; the CSV of every path stays in the build.
-
+``runs/links_T26.rst``; the CSV of every path stays in the build.
 
 =====================  ======  ============  ==========  ==========================================
 group                  paths   longest (um)  its slack   why it is not shorter
 =====================  ======  ============  ==========  ==========================================
-fill                   805     304.0         +278.6 ps   the relay to lane 3's fill pins, the
+fill                   807     308.1         +197.1 ps   the relay to lane 3's fill pins, the
                                                          relay standing at mid-strip
 coordinates            0
 hints                  0
-tile requests          162     549.1         +239.9 ps   lane 3's fetch credit from its queue,
+tile requests          162     549.1         +186.4 ps   lane 3's fetch credit from its queue,
                                                          which stands at the fill engine
-configuration          327     498.3         +265.2 ps   the walk enable and frame registers to
+configuration          323     499.6         +185.9 ps   the walk enable and frame registers to
                                                          lane 3's link, one register for four lanes
-reset                  680     554.2         +235.2 ps   the top's reset register to lane 3's
+reset                  695     609.3         +260.6 ps   the top's reset register to lane 3's
                                                          sample port, one reset for the whole top
-status                 59      540.9         +198.2 ps   lane 3's sample port, at the east end by
+status                 59      581.5         +187.9 ps   lane 3's sample port, at the east end by
                                                          the output pins, to its status capture
-samples                166     251.3         +242.7 ps
-vertex reads           363     488.6         +222.3 ps   the vertex store's read register to lane
+samples                485     549.5         +125.3 ps   lane 0's sample pins to its port at the
+                                                         east end, beside the output pins
+vertex reads           363     488.5         +345.3 ps   the vertex store's read register to lane
                                                          3's link
-band state             273     501.9         +391.1 ps   the row tracker to lane 3's link
+band state             273     502.7         +183.3 ps   lane 3's band completion to its capture
+                                                         beside the row tracker
 inside a walker        0
-inside a shared unit   206     186.5         +439.1 ps
-other                  4       153.3         +560.3 ps
+inside a shared unit   201     186.4         +458.5 ps
+other                  1       150.1         +485.4 ps
 =====================  ======  ============  ==========  ==========================================
 
 Every link over 300 um that remains is a single register-to-register stage
-between the own region and lane 3's end of the corridor, or from the east
-end's sample ports back to it, with at least 198 ps of slack. A shorter one
-would need another register stage, which the coordinate and sample links
-cannot take and the others do not need. The group "inside a walker" counts a
-lane's walker, prefetcher and link together.
+between the own region and lane 3's end of the corridor, or between a lane
+and the sample ports at the east end, with at least 125 ps of slack. A
+shorter one would need another register stage, which the coordinate and
+sample links cannot take and the others do not need. The group "inside a
+walker" counts a lane's walker, prefetcher and link together.

@@ -72,7 +72,12 @@ T21  top    detailed route  n/a      n/a        n/a      626       330+   n/a   
 T22  top    global route    -278.9   -24,187    n/a      1,283     n/a    n/a        T21's tree with the router's crosstalk
                                                                                       cures; see T21.rst
 T23  top    final, GDS      +48.3    0          +4.1     1,061     0      68,483     T21's flow on L11; global route -21.0;
-                                                                                      release 1.1; see T21.rst
+                                                                                      sign-off passes, flat hold -0.7; see T21.rst
+T24  top    final, GDS      +48.3    0          +4.1     1,061     0      68,483     routed hold margin 20: both rounds undone
+T25  top    final, GDS      +45.5    0          +8.4     580       0      n/a        hold margin 15 before routing; flat setup
+                                                                                      -14.8 at lane 0's sample port
+T26  top    final, GDS      +57.6    0          +11.9    1,089     0      68,543     sample ports at the east end; release 1.1;
+                                                                                      see T21.rst
 ===  =====  ==============  =======  =========  =======  ========  =====  =========  ==============================================
 
 Bench and model runs

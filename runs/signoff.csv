@@ -1,71 +1,71 @@
 name,figure,value
 eis_lane,bench_demand_misses,5
-eis_lane,bench_samples_per_kcycle,3598
+eis_lane,bench_samples_per_kcycle,3581
 eis_lane,bench_tiles_fetched,654
-eis_lane,bench_window_end_ns,49349
-eis_lane,bench_window_start_ns,25447
-eis_lane,cell_area_um2,4795.45
+eis_lane,bench_window_end_ns,49460
+eis_lane,bench_window_start_ns,25452
+eis_lane,cell_area_um2,4774.95
 eis_lane,core_area_um2,12830.9
 eis_lane,die_area_um2,13080
 eis_lane,excepted_endpoints,8
 eis_lane,exceptions,3
-eis_lane,hold_slack_ns,0.012159
+eis_lane,hold_slack_ns,0.010505
 eis_lane,period_ns,1
-eis_lane,power_mw,45.7584
-eis_lane,setup_slack_ns,0.052802
+eis_lane,power_mw,45.6503
+eis_lane,setup_slack_ns,0.032917
 eis_lane,synth_cells,25739
 eis_lane,timed_endpoints,29184
-eis_lane,wire_length_um,214458
+eis_lane,wire_length_um,214691
 eis_lane_eco,bench_demand_misses,5
-eis_lane_eco,bench_samples_per_kcycle,3598
+eis_lane_eco,bench_samples_per_kcycle,3581
 eis_lane_eco,bench_tiles_fetched,654
-eis_lane_eco,bench_window_end_ns,49349
-eis_lane_eco,bench_window_start_ns,25447
-eis_lane_eco,cell_area_um2,4795.45
+eis_lane_eco,bench_window_end_ns,49460
+eis_lane_eco,bench_window_start_ns,25452
+eis_lane_eco,cell_area_um2,4776.26
 eis_lane_eco,core_area_um2,12830.9
 eis_lane_eco,die_area_um2,13080
 eis_lane_eco,excepted_endpoints,8
 eis_lane_eco,exceptions,3
-eis_lane_eco,hold_slack_ns,0.012427
+eis_lane_eco,hold_slack_ns,0.011018
 eis_lane_eco,period_ns,1
-eis_lane_eco,power_mw,45.836
-eis_lane_eco,setup_slack_ns,0.048027
+eis_lane_eco,power_mw,45.7309
+eis_lane_eco,setup_slack_ns,0.038499
 eis_lane_eco,synth_cells,25739
 eis_lane_eco,timed_endpoints,29184
-eis_lane_eco,wire_length_um,214458
+eis_lane_eco,wire_length_um,214792
 grassquit_eis,bench_demand_misses,5
-grassquit_eis,bench_samples_per_kcycle,3598
+grassquit_eis,bench_samples_per_kcycle,3581
 grassquit_eis,bench_tiles_fetched,654
-grassquit_eis,bench_window_end_ns,49349
-grassquit_eis,bench_window_start_ns,25447
-grassquit_eis,cell_area_um2,8676.54
+grassquit_eis,bench_window_end_ns,49460
+grassquit_eis,bench_window_start_ns,25452
+grassquit_eis,cell_area_um2,9001.56
 grassquit_eis,core_area_um2,90105.2
 grassquit_eis,die_area_um2,90998.5
-grassquit_eis,excepted_endpoints,1562
+grassquit_eis,excepted_endpoints,1560
 grassquit_eis,exceptions,12
-grassquit_eis,hold_slack_ns,0.009474
+grassquit_eis,hold_slack_ns,0.006744
 grassquit_eis,max_delays_ns,11
 grassquit_eis,period_ns,1
-grassquit_eis,power_mw,245.516
-grassquit_eis,setup_slack_ns,0.064196
-grassquit_eis,synth_cells,50511
-grassquit_eis,timed_endpoints,47271
-grassquit_eis,wire_length_um,916082
+grassquit_eis,power_mw,244.972
+grassquit_eis,setup_slack_ns,0.07661
+grassquit_eis,synth_cells,52234
+grassquit_eis,timed_endpoints,50871
+grassquit_eis,wire_length_um,957395
 grassquit_eis_eco,bench_demand_misses,5
-grassquit_eis_eco,bench_samples_per_kcycle,3598
+grassquit_eis_eco,bench_samples_per_kcycle,3581
 grassquit_eis_eco,bench_tiles_fetched,654
-grassquit_eis_eco,bench_window_end_ns,49349
-grassquit_eis_eco,bench_window_start_ns,25447
-grassquit_eis_eco,cell_area_um2,8676.5
+grassquit_eis_eco,bench_window_end_ns,49460
+grassquit_eis_eco,bench_window_start_ns,25452
+grassquit_eis_eco,cell_area_um2,9001.56
 grassquit_eis_eco,core_area_um2,90105.2
 grassquit_eis_eco,die_area_um2,90998.5
-grassquit_eis_eco,excepted_endpoints,1562
+grassquit_eis_eco,excepted_endpoints,1560
 grassquit_eis_eco,exceptions,12
-grassquit_eis_eco,hold_slack_ns,0.009643
+grassquit_eis_eco,hold_slack_ns,0.006777
 grassquit_eis_eco,max_delays_ns,11
 grassquit_eis_eco,period_ns,1
-grassquit_eis_eco,power_mw,246.199
-grassquit_eis_eco,setup_slack_ns,0.062959
-grassquit_eis_eco,synth_cells,50511
-grassquit_eis_eco,timed_endpoints,47271
-grassquit_eis_eco,wire_length_um,916074
+grassquit_eis_eco,power_mw,62.7336
+grassquit_eis_eco,setup_slack_ns,0.068478
+grassquit_eis_eco,synth_cells,52234
+grassquit_eis_eco,timed_endpoints,50871
+grassquit_eis_eco,wire_length_um,957395
