@@ -994,8 +994,9 @@ all        129,000         162,000             153,382      155,190
 =========  ==============  ========  ========  ===========  ===========
 
 The sign-off's size check counts logic cells only, leaving buffers and ties
-aside. It reads 25,725 cells in the lane (runs L9 and L10) and 50,332 at the
-top (run T19), 153,232 in all. The top's synthesis reads the lane's timing
+aside. It reads 25,725 cells in the lane (runs L9 to L11) and 50,332 at the
+top in run T19 of release 1.0, 153,232 in all. In run T26 of release 1.1 the
+top reads 52,072, 154,972 in all. The top's synthesis reads the lane's timing
 view, so its count moves a little with the lane's layout: 50,511 cells for
 T19 on L10, against 50,426 for T17 on L9. The check allows 1.5 times the
 cell figure of the locked limits, which it reads as a planned size. Since

@@ -64,7 +64,7 @@ grassquit_eis_eco,exceptions,12
 grassquit_eis_eco,hold_slack_ns,0.006777
 grassquit_eis_eco,max_delays_ns,11
 grassquit_eis_eco,period_ns,1
-grassquit_eis_eco,power_mw,62.7336
+grassquit_eis_eco,power_mw,245.657
 grassquit_eis_eco,setup_slack_ns,0.068478
 grassquit_eis_eco,synth_cells,52234
 grassquit_eis_eco,timed_endpoints,50871
