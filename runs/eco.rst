@@ -108,3 +108,26 @@ The whole sign-off of both ECO configurations passed (lane setup +48.0 ps,
 hold +12.4 ps, IR 0.35%; top setup +63.0 ps, hold +9.6 ps, IR 1.12%,
 246.2 mW), and again with the release bars in the run of
 ``runs/release_1.0.rst``.
+
+On L11 and T26 (release 1.1)
+----------------------------
+
+Under the updated kit the lane of release 1.1 needs repair: the flow's own
+extraction read +28.5 ps setup and +11.7 ps hold after the ECO, which upsized
+129 cells. Legalization shifted 14 of them, all upsized, by at most 1.1 um.
+The frozen check of the lane's ECO configuration lists those 14 under
+``except``, with the reason, since the specification allows the ECO to move
+5% of the cells. The top meets timing under the updated kit with no change
+(+53.8 ps setup, +12.8 ps hold by the flow's extraction).
+
+=====  ========  =====  =======  =====  =======  ========  ======
+level  standard  added  resized  moved  removed  replaced  banned
+       cells                                                left
+=====  ========  =====  =======  =====  =======  ========  ======
+lane   33,007    0      129      14     0        0         0
+top    66,663    0      0        0      0        0         0
+=====  ========  =====  =======  =====  =======  ========  ======
+
+The whole sign-off of the lane's ECO configuration passed before the release
+(setup +38.5 ps, hold +11.0 ps), and both ECO configurations passed again with
+the release bars in the run of ``runs/release_1.1.rst``.
