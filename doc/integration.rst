@@ -11,9 +11,10 @@ step, and what the chip must provide and tie around it. The ports and
 registers are specified in the Grassquit-EIS interface description, and the
 design in the Grassquit-EIS specification.
 
-Each figure names the run that made it. Lane L10 and top T19 are the layouts
-of release 1.0, signed off from the RTL frozen at commit 3541e22, and their ECO
-configurations are built from them. The runs are recorded in ``runs/``.
+Each figure names the run that made it. Lane L11 and top T26 are the layouts
+of release 1.1, signed off from the RTL frozen at commit 8abdfa7, and their ECO
+configurations are built from them. Release 1.0 (lane L10, top T19, RTL of
+commit 3541e22) is superseded. The runs are recorded in ``runs/``.
 
 What you receive
 ----------------
@@ -105,17 +106,17 @@ only with the installed kit.
 ===============================  ========================  ========================
 figure                           frozen                    ECO
 ===============================  ========================  ========================
-layouts                          lane L10, top T19         ECO of L10 and of T19
+layouts                          lane L11, top T26         ECO of L11 and of T26
 sign-off verdict                 PASS at both levels       PASS at both levels
-setup slack, SS, func            lane +52.8 ps,            lane +48.0 ps,
-                                 top +64.2 ps              top +63.0 ps
-hold slack, FF, func             lane +12.2 ps,            lane +12.4 ps,
-                                 top +9.5 ps               top +9.6 ps
-static drop, worst rail          lane 0.35%, top 1.12%     lane 0.35%, top 1.12%
-power at the workload, TT        245.5 mW                  246.2 mW
+setup slack, SS, func            lane +32.9 ps,            lane +38.5 ps,
+                                 top +76.6 ps              top +68.5 ps
+hold slack, FF, func             lane +10.5 ps,            lane +11.0 ps,
+                                 top +6.7 ps               top +6.8 ps
+static drop, worst rail          lane 0.88%, top 1.24%     lane 0.89%, top 1.24%
+power at the workload, TT        245.0 mW                  245.7 mW
 cells that the update bans       none                      none
-top cells changed by the ECO                               3 added, 3 resized,
-                                                           none moved
+cells changed by the ECO                                   lane 129 resized, 14 of
+                                                           them moved; top none
 ===============================  ========================  ========================
 
 The figures come from the whole sign-off of each configuration and, for the
@@ -128,8 +129,9 @@ The block fills a strip of about 5:1 between the temporal noise-reduction
 block on the north and the output scaler on the south. Its own logic and
 seven SRAMs stand at the west end, the four lanes in a row east of them, and
 a corridor of about 32 um along the south edge under the lanes carries the
-top's east-west wiring. The outline is frozen, and the lanes stand where run
-T19 placed them, as in every run before it.
+top's east-west wiring. Each lane's walker stands in the corridor under its
+lane, and the fill relay at mid-strip. The outline is frozen, and the lanes
+stand where every run since the first placed them.
 
 ============  ===================================================
 item          size
@@ -141,7 +143,7 @@ lanes         lane 0 at x = 134.976 um, the others about 8 um
               apart, all at y = 32.670 um
 ============  ===================================================
 
-The block has 641 signal pins (run T19), grouped by edge to match the data
+The block has 641 signal pins (runs T19 and T26), grouped by edge to match the data
 flow. The pins on the west and east edges are on M4, and those on the north
 and south edges are on M5.
 
@@ -182,8 +184,8 @@ north-south straps per net, each 1.6 um wide and running the die's height,
 with a VDD and VSS pair every 20 um. These straps are the block's supply pins.
 The block has no bumps of its own. The chip's power grid above M9 feeds the
 straps through via stacks, and the places where those stacks land on the
-straps are the block's feed points. The block draws 245.5 mW at the workload
-(run T19), about 350 mA on each net, and all of it enters through these
+straps are the block's feed points. The block draws 245.0 mW at the workload
+(run T26), about 350 mA on each net, and all of it enters through these
 points.
 
 The specification gives the block 3% of the supply per rail for static drop,
@@ -196,8 +198,8 @@ the feed points, is the chip's and not part of the block's share.
 The table gives the worst drop per rail for feed plans that differ only in
 their feed points. Each row is the sign-off command's static drop analysis on
 the routed top of run T17 with these feed points, at the workload's power of
-246 mW at the typical corner. T19 has the same grid and the same power to
-within 1%, and its sign-off reads the same drop. Each feed point is a 1.6 x 1.6 um landing on
+246 mW at the typical corner. T19 and T26 have the same grid and the same
+power to within 1%. Each feed point is a 1.6 x 1.6 um landing on
 one strap, held at the ideal supply. The points of a plan stand in rows
 across the die, the same rows for both nets, centred on the die's height.
 
@@ -242,7 +244,9 @@ it writes the plan that the top's sign-off configuration holds, which feeds
 each strap every 40 um, neighbouring straps 20 um apart along their length,
 with three points over 6 um at each place. Fed so, the top's sign-off reads
 1.12% on VDD and 1.08% on VSS (runs T17 and T19), and the same analysis run again with
-these points gives the same figures, as the table's last row shows. That plan
+these points gives the same figures, as the table's last row shows. On T26,
+the top of release 1.1, it reads 1.24% on VDD and 1.18% on VSS, with the
+worst node at lane 0's centre. That plan
 is denser than the minimum above. With ``--feed-pitch`` it writes one
 point every so many um along the straps, and with ``--strap-step 2`` only on
 every second strap of each net.
@@ -351,12 +355,12 @@ tester drives ``rst_n`` and ``ring_rst_n`` directly.
 chains      level             clock         flops per chain
 ==========  ================  ============  ======================
 8L to 8L+7  lane L            ``clk``       867, the last 862
-32 to 46    top, main domain  ``clk``       653, the last 647
+32 to 46    top, main domain  ``clk``       713, the last 707
 47          top, ring domain  ``ring_clk``  800
 ==========  ================  ============  ======================
 
 The chain lengths come from tracing the chains through the routed netlists of
-L10 and T19, as the scan shift does. ``make scan-shift-lane`` and ``make
+L11 and T26, as the scan shift does. ``make scan-shift-lane`` and ``make
 scan-shift-top`` shift a pattern through every chain of those levels. Each lane has 8 chains and the
 top 16 of its own.
 

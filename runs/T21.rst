@@ -18,21 +18,21 @@ one-cycle paths whose ends lie more than 150 um apart (worst path from each
 start pin to each end, Manhattan distance between the pins, the flow's slow
 extraction):
 
-=====================  ======  ============  ==========
-group                  paths   longest (um)  its slack
-=====================  ======  ============  ==========
-fill                   950     517.2         +295.3 ps
-tile requests          87      260.0         +132.8 ps
-configuration          215     419.5         +148.8 ps
-reset                  596     475.3         +260.2 ps
-status                 59      535.3         +149.9 ps
-samples                162     285.7         +223.3 ps
-vertex reads           28,176  340.1         +222.9 ps
-band state             4       270.2         +293.5 ps
-inside a walker        2,597   392.3         +179.7 ps
-inside a shared unit   104,723 405.3         +240.5 ps
-other                  27      212.6         +409.2 ps
-=====================  ======  ============  ==========
+=====================  =======  ============  ==========
+group                  paths    longest (um)  its slack
+=====================  =======  ============  ==========
+fill                   950      517.2         +295.3 ps
+tile requests          87       260.0         +132.8 ps
+configuration          215      419.5         +148.8 ps
+reset                  596      475.3         +260.2 ps
+status                 59       535.3         +149.9 ps
+samples                162      285.7         +223.3 ps
+vertex reads           28,176   340.1         +222.9 ps
+band state             4        270.2         +293.5 ps
+inside a walker        2,597    392.3         +179.7 ps
+inside a shared unit   104,723  405.3         +240.5 ps
+other                  27       212.6         +409.2 ps
+=====================  =======  ============  ==========
 
 The fix
 -------
