@@ -42,6 +42,8 @@ export IO_PLACER_V = M5
 
 # Placement
 export PLACE_DENSITY = 0.62
+# Pass the run's seed to the placer, since the stock flow gives OR_SEED to the detailed router alone
+export GLOBAL_PLACEMENT_ARGS = $(if $(OR_SEED),-random_seed $(OR_SEED))
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export SCAN_CHAINS = 8
 export SCAN_CHAIN_FIRST = 0

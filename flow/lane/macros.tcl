@@ -60,3 +60,13 @@ foreach x [list [expr {$core_lx + $bank_width}] [expr {$core_ux - $bank_width - 
   create_blockage -region [list $x $channel_low [expr {$x + $channel}] $core_uy] -soft
   puts "Channel blockage: x [format %.3f $x] to [format %.3f [expr {$x + $channel}]], soft"
 }
+
+# Keep logic out of the strip under the outer east banks
+# Its wires can leave only along the strip under the inner east column or up the east channel. With
+# some placement seeds the placer filled it with the coefficient table, whose word registers and read
+# muxes need more horizontal tracks than that, and the global route overflowed by 16 to 17 tracks at
+# x 108 to 115 um. The blockage is soft, so that repair may still put buffers there.
+set strip_lx [expr {$core_ux - $bank_width}]
+set strip_uy [expr {$channel_low - 1.0}]
+create_blockage -region [list $strip_lx [expr {[$core yMin] / double($dbu)}] $core_ux $strip_uy] -soft
+puts "Strip blockage: x [format %.3f $strip_lx] to [format %.3f $core_ux], y up to [format %.3f $strip_uy], soft"
