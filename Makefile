@@ -221,6 +221,7 @@ include ci.mk
 include scan.mk
 include handoff.mk
 include links.mk
+include xtalk.mk
 
 FORCE:
 
