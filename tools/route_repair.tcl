@@ -8,6 +8,20 @@ source $::env(PROJECT_ROOT)/flow/dont_use.tcl
 # A leaf routed round a crowded place reached 90 ps of slew at the typical corner, past the 60 allowed.
 repair_clock_tree -max_slew 50 -max_skew 25 -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
+# Repair setup against the crosstalk bound first
+# With a coupling rules file, setup is timed once with every coupling counted twice, the bound
+# for neighbours that switch the other way, and repaired to a margin of its own. Hold is left to
+# the next repair, which times it with couplings as extracted.
+if {[info exists ::env(ROUTE_XTALK_RULES)] && $::env(ROUTE_XTALK_RULES) ne ""} {
+  if {![file readable $::env(ROUTE_XTALK_RULES)]} {
+    error "route_repair: no coupling rules file $::env(ROUTE_XTALK_RULES)"
+  }
+  repair_routed_timing -skip_hold -skip_design -setup_margin $::env(ROUTE_XTALK_MARGIN) \
+    -extract_args [list -ext_model_file $::env(ROUTE_XTALK_RULES)]
+  puts "Crosstalk repair: setup with couplings doubled"
+  report_worst_slack -max
+}
+
 # Repair setup and hold once more on extracted parasitics
 # The estimates before routing miss a few picoseconds on each path, so this restores the margins.
 # The flow drops its own margins before this step, so the level passes its margins under names of its own.
