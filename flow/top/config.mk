@@ -85,6 +85,12 @@ export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/route_repair.tcl
 export ROUTE_HOLD_MARGIN = 10
 # Keep setup margin through the last repair: its own extraction read 4 to 6 ps where sign-off read -0.9 ps.
 export ROUTE_SETUP_MARGIN = 15
+# Repair the long links against the crosstalk bound before the last repair
+# The corridor's buses run on neighbouring tracks for hundreds of microns, so most of a link's
+# capacitance is coupling. Setup is first repaired with every coupling counted twice (the rules file
+# is written at the route step by scripts/coupling_rules.py); 20 ps covers the lane's side of a link.
+export ROUTE_XTALK_RULES = $(WORK_HOME)/rules/rcx_couplings_x2.rules
+export ROUTE_XTALK_MARGIN = 20
 
 # Final report
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.
