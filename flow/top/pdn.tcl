@@ -10,7 +10,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+# Keep every M5 pair inside one global routing cell
+# The router charges the via stacks from the rails up to M5 to the routing cells that hold a pair.
+# At a 5.4 um pitch the pairs drifted across the 0.57 um cells, and many straddled two, so that twice
+# as many columns of the corridor lost horizontal tracks. At 5.7 um, ten cells, each pair stays in one.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.7 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Straps on M7 over everything, M8 and M9 above
