@@ -8,7 +8,9 @@ as fixed, which checked the cache, frame and ring protocols again. Rows L1 to
 L5 come from a review of the walker links of release 1.1 (the specification's
 section Walker links), given only the requirements and the changed
 specification, which worked the cases below cycle by cycle through the RTL
-and in the top bench with added checks, and found no fault. Every fix
+and in the top bench with added checks, and found no fault. Rows M1 to M8 are
+the mutants that survived the sign-off's mutant check of release 1.1, each
+with the bench check that now catches it or the reason why no check can. Every fix
 below is in the specification. A row is marked "passes" when its test runs
 and passes, "partly" when part of the test exists, and "open" when it has not
 run. The status is that of the bench and model runs of the commit that last
@@ -282,4 +284,85 @@ protocol models that ``make model`` checks.
        loads every cycle, and each client takes it only in its own valid
        cycle.
      - top ``workload`` (3,581 samples per kcycle) and ``offsets``
+     - passes
+   * - M1
+     - Top mutant 11: lane 2's prefetcher opens a row on the inverse of
+       ``walk_first``, so it holds its hints and every tile of the next
+       segment becomes a demand miss.
+     - moderate
+     - Caught. Each tile row of the next segment is hinted when the walk
+       reaches that row (the specification's section Prefetcher), so no
+       lane's sample stream may pause inside the measuring window for as long
+       as the memory's shortest read, 200 cycles. The real RTL pauses at most
+       58 cycles on any lane; with the mutant lane 2 paused 474.
+     - top ``workload``, pause check
+     - passes
+   * - M2
+     - Top mutant 21: the row tracker's ``band_ready`` ignores ``row_last``.
+     - minor
+     - No check can catch it. Rows enter the four slots in order and only
+       into a free slot, and consecutive frames have opposite parity, so the
+       slot after a frame's last row never holds the next index of the same
+       parity, and ``band_ready`` does not change. A probe in all 12 top runs
+       found no such cycle in about 540,000 slot-cycles with a valid last
+       row. This is an argument and a measurement, not a proof.
+     - all 12 top runs with a probe
+     - partly
+   * - M3
+     - Top mutant 91: lane 3 never retires a dropped hint
+       (``hint_drop_retire`` held low).
+     - minor
+     - Open. No hint is dropped in any lane in any of the 12 top runs, nor in
+       ``edges`` with every read slowed to 3,000 to 6,000 cycles, since the
+       prefetcher sends a frame's hints before its last segment starts. A
+       case that drops a hint needs a run of its own, and the top bench
+       already has the 12 runs that the sign-off takes.
+     - none
+     - open
+   * - M4
+     - Lane mutant 15: line 5 is never taken as the lowest protected line.
+     - serious
+     - Caught. With lines 0 to 4 live and 5 to 31 hinted for the next
+       segment, a demand miss must fetch into line 5 (the specification's
+       victim rule). The mutant fetched into line 0 again and again.
+     - lane ``victims``, case protected
+     - passes
+   * - M5
+     - Lane mutant 19: line 24 ignores the window's exclusion.
+     - serious
+     - Caught. With lines 24 and 25 dead and the rest hinted, a miss whose
+       window also reads line 24 must fetch once, into line 25. The mutant
+       fetched twice, into line 24.
+     - lane ``victims``, case exclusion
+     - passes
+   * - M6
+     - Lane mutant 23: line 5's segment stamp comparison is wrong.
+     - moderate
+     - Caught. A line hinted for the next segment and read by the current one
+       keeps its stamp, so a later hint must take dead line 7. The mutant took
+       line 5. The sign-off's mutant check catches it first in the top
+       ``workload`` run, through the pause check.
+     - lane ``victims``, case stamp ahead
+     - passes
+   * - M7
+     - Lane mutant 98: the hint wait is not restarted while no hint is
+       present.
+     - moderate
+     - Caught. Behind an unbroken stream of hits, a hint's fetch leaves 16 to
+       19 clock edges after the hint: the specification's 16 cycles of
+       waiting and the RTL's three register stages from input to fetch. The
+       mutant's left after 3.
+     - lane ``victims``, case hint wait
+     - passes
+   * - M8
+     - Lane mutant 101: the clock gate of miss queue entry 14 loses its
+       reset input.
+     - minor
+     - No check can catch it. The reset input only adds clock edges to the
+       entry during reset, when its valid bit is cleared, and an entry is
+       read only while valid. A k-induction proof (depth 4) on a copy of the
+       miss queue with its state brought out showed that the head of a
+       non-empty queue is always valid, and failed on a planted write-pointer
+       fault; the copy is not kept in the repository.
+     - every lane run passes on the mutant
      - passes

@@ -51,4 +51,4 @@ reason = "scan flops are swapped in after the floorplan and chains are stitched 
 [[extra_bench]]
 top = "tb_eis_lane"
 files = ["tb/tb_eis_lane.sv"]
-plusargs = ["+test=latency", "+test=walk", "+test=chroma", "+test=misses", "+test=crowded", "+test=backtoback", "+test=r16", "+test=hintwait", "+test=frames", "+test=stale", "+test=stalls"]
+plusargs = ["+test=latency", "+test=walk", "+test=chroma", "+test=misses", "+test=crowded", "+test=backtoback", "+test=r16", "+test=hintwait", "+test=frames", "+test=stale", "+test=stalls", "+test=victims"]

@@ -106,6 +106,10 @@ module tb_eis_lane;
     .scan_out       (scan_out)
   );
 
+  // Hint wait at the tag port, and the edges that the hint input, allocation and fetch registers add
+  localparam int HINT_WAIT = 16;
+  localparam int HINT_SLACK = 3;
+
   // Run state
   int errors = 0;
   int checked = 0;
@@ -116,6 +120,9 @@ module tb_eis_lane;
   int demand_total = 0;
   int back_to_back_tiles = 0;
   longint last_fetch_edge = 0;
+  longint last_hint_edge = 0;
+  int coord_gaps = 0;
+  int hint_gaps = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -325,8 +332,15 @@ module tb_eis_lane;
         hint_plane = h.plane;
         hint_frame = h.frame[0];
         hint_seg = 2'(h.seg);
+        last_hint_edge = edge_count + 1;
+        hint_gaps = coord_gaps;
       end
     end
+  end
+
+  // Count the edges that take no coordinate
+  always @(negedge clk) begin
+    if (!coord_valid) coord_gaps++;
   end
 
   function automatic coord_t make_coord(input int frame, input bit plane, input bit comp,
@@ -366,6 +380,9 @@ module tb_eis_lane;
   bit     take_hold = 1'b0;
   fetch_t requests [$];
   fetch_t taken [$];
+  fetch_t fetch_log [$];
+  longint fetch_log_edge [$];
+  int     fetch_log_gaps [$];
 
   // Watch fetch requests
   always @(negedge clk) begin
@@ -379,6 +396,9 @@ module tb_eis_lane;
       f.demand = fetch_demand;
       f.ready = 0;
       requests.push_back(f);
+      fetch_log.push_back(f);
+      fetch_log_edge.push_back(edge_count);
+      fetch_log_gaps.push_back(coord_gaps);
       last_fetch_edge = edge_count;
       line_seen[fetch_line] = 1'b1;
       fetch_total++;
@@ -802,6 +822,121 @@ module tb_eis_lane;
     drain(40000);
   endtask
 
+  // Victim choice and hint wait, each from a reset
+  // The reset clears the coefficient table too, so write it again.
+  task automatic reset_lane();
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (8) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (5) @(negedge clk);
+    write_table();
+  endtask
+
+  // Read one tile of frame 0 with a window that stays inside it
+  task automatic read_tile(input int seg, input int tile_x, input int tile_y);
+    coord_t c;
+    c = make_coord(0, 1'b0, 1'b0, 16 * tile_x + 4, 16 * tile_y + 4);
+    c.seg = seg;
+    send_coord(c);
+  endtask
+
+  // Check the fetches sent since index first: how many, and the line of the first
+  task automatic check_fetches(input string step, input int first, input int count, input int line,
+                               input bit demand);
+    $display("victims: %s: %0d fetches, want %0d", step, fetch_log.size() - first, count);
+    if (fetch_log.size() - first != count) begin
+      fail($sformatf("%s: %0d fetches, want %0d", step, fetch_log.size() - first, count));
+    end
+    if (line >= 0 && fetch_log.size() > first) begin
+      $display("victims: %s: first fetch tile (%0d,%0d) line %0d %s, want line %0d %s", step,
+               fetch_log[first].tile_x, fetch_log[first].tile_y, fetch_log[first].line,
+               fetch_log[first].demand ? "demand" : "prefetch", line, demand ? "demand" : "prefetch");
+      if (fetch_log[first].line != line || fetch_log[first].demand != demand) begin
+        fail($sformatf("%s: victim line %0d, want line %0d", step, fetch_log[first].line, line));
+      end
+    end
+  endtask
+
+  task automatic run_victims();
+    coord_t c;
+    int first;
+    longint wait_edges;
+    make_cubic_table();
+
+    // Protected class: lines 0 to 4 live, 5 to 31 hinted for the next segment
+    $display("victims: a demand miss with only live and protected lines takes the lowest protected line");
+    reset_lane();
+    for (int tx = 0; tx < 5; tx++) read_tile(0, tx, 4);
+    drain(5000);
+    for (int tx = 0; tx < LINES - 5; tx++) send_hint(0, 1'b0, tx, 6, 1);
+    drain(5000);
+    first = fetch_log.size();
+    read_tile(0, 10, 4);
+    drain(5000);
+    check_fetches("protected", first, 1, 5, 1'b1);
+
+    // Exclusion: lines 24 and 25 dead, the rest hinted, the missing window also reads line 24
+    $display("victims: a demand miss never takes a line that its own window reads");
+    reset_lane();
+    for (int tx = 0; tx < 24; tx++) read_tile(0, tx, 6);
+    read_tile(0, 30, 1);
+    read_tile(0, 28, 1);
+    for (int tx = 24; tx < 30; tx++) read_tile(0, tx, 6);
+    drain(5000);
+    for (int tx = 0; tx < 30; tx++) send_hint(0, 1'b0, tx, 6, 1);
+    drain(5000);
+    first = fetch_log.size();
+    c = make_coord(0, 1'b0, 1'b0, 16 * 30 + 14, 16 * 1 + 4);
+    c.seg = 1;
+    send_coord(c);
+    drain(5000);
+    check_fetches("exclusion", first, 1, 25, 1'b1);
+
+    // Stamp ahead: a hinted tile read by the current segment keeps its stamp and stays protected
+    $display("victims: a hinted tile read by the current segment is no victim for a later hint");
+    reset_lane();
+    for (int tx = 0; tx < 5; tx++) read_tile(0, tx, 10);
+    drain(5000);
+    send_hint(0, 1'b0, 5, 2, 1);
+    drain(5000);
+    read_tile(0, 6, 10);
+    read_tile(0, 7, 2);
+    for (int tx = 8; tx < LINES; tx++) read_tile(0, tx, 10);
+    read_tile(0, 5, 2);
+    read_tile(0, 0, 10);
+    drain(5000);
+    first = fetch_log.size();
+    send_hint(0, 1'b0, 20, 12, 1);
+    drain(5000);
+    check_fetches("stamp ahead", first, 1, 7, 1'b0);
+
+    // Hint wait: a hint behind a stream of hits goes ahead only after HINT_WAIT cycles
+    $display("victims: a hint behind a stream of hits waits %0d cycles", HINT_WAIT);
+    reset_lane();
+    read_tile(0, 2, 2);
+    drain(5000);
+    repeat (40) @(negedge clk);
+    first = fetch_log.size();
+    for (int i = 0; i < 120; i++) begin
+      if (i == 40) send_hint(0, 1'b0, 9, 9, 1);
+      c = make_coord(0, 1'b0, 1'b0, 16 * 2 + i % 12, 16 * 2 + (i / 12) % 12);
+      send_coord(c);
+    end
+    drain(5000);
+    check_fetches("hint wait", first, 1, 1, 1'b0);
+    if (fetch_log.size() > first) begin
+      wait_edges = fetch_log_edge[first] - last_hint_edge;
+      $display("victims: hint taken at edge %0d, its fetch at edge %0d (%0d edges), %0d edges without a coordinate between",
+               last_hint_edge, fetch_log_edge[first], wait_edges, fetch_log_gaps[first] - hint_gaps);
+      if (fetch_log_gaps[first] != hint_gaps) fail("the coordinate stream paused while the hint waited");
+      if (wait_edges < HINT_WAIT || wait_edges > HINT_WAIT + HINT_SLACK) begin
+        fail($sformatf("hint fetch %0d edges after the hint, want %0d to %0d", wait_edges, HINT_WAIT,
+                       HINT_WAIT + HINT_SLACK));
+      end
+    end
+  endtask
+
   // Watchdog
   longint watchdog_edges = 400000;
 
@@ -837,6 +972,7 @@ module tb_eis_lane;
       "frames":      run_frames();
       "stale":       run_stale();
       "stalls":      run_stalls();
+      "victims":     run_victims();
       default:       fail({"unknown test ", test_name});
     endcase
 

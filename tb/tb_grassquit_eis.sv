@@ -1079,6 +1079,9 @@ module tb_grassquit_eis;
     longint window_end;
     longint samples;
     longint lane_rate;
+    int last_index [4];
+    longint last_sample [4];
+    longint longest_pause [4];
     logic [31:0] demand;
     logic [31:0] fetched;
     logic [31:0] status;
@@ -1095,6 +1098,9 @@ module tb_grassquit_eis;
     window_start = cycle;
     for (int lane = 0; lane < 4; lane++) begin
       start_index[lane] = lane_index(lane);
+      last_index[lane] = start_index[lane];
+      last_sample[lane] = cycle;
+      longest_pause[lane] = 0;
     end
     $display("window opens at cycle %0d", window_start);
 
@@ -1105,6 +1111,17 @@ module tb_grassquit_eis;
       if (cycle % 10000 == 0) begin
         $display("cycle %0d: lane samples %0d %0d %0d %0d", cycle, u_sink0.index, u_sink1.index,
                  u_sink2.index, u_sink3.index);
+      end
+
+      // Time the longest pause of each lane's stream
+      for (int lane = 0; lane < 4; lane++) begin
+        if (lane_index(lane) != last_index[lane]) begin
+          if (cycle - last_sample[lane] > longest_pause[lane]) begin
+            longest_pause[lane] = cycle - last_sample[lane];
+          end
+          last_index[lane] = lane_index(lane);
+          last_sample[lane] = cycle;
+        end
       end
     end
     window_end = cycle;
@@ -1118,10 +1135,21 @@ module tb_grassquit_eis;
     // Each lane must carry its quarter of 8K60 on its own
     for (int lane = 0; lane < 4; lane++) begin
       lane_rate = (longint'(end_index[lane]) - longint'(start_index[lane])) * 1000 / (window_end - window_start);
-      $display("lane %0d: %0d samples per kcycle", lane, lane_rate);
+      $display("lane %0d: %0d samples per kcycle, longest pause %0d cycles", lane, lane_rate, longest_pause[lane]);
       if (lane_rate < LANE_SAMPLES_PER_KCYCLE) begin
         fail($sformatf("lane %0d delivers %0d samples per kcycle, below %0d", lane, lane_rate,
                        LANE_SAMPLES_PER_KCYCLE));
+      end
+    end
+
+    // Past its first segment no lane may wait for a tile read
+    // The prefetcher hints each tile row as the walk reaches the same row of the segment before,
+    // so in the window every window's tiles are read ahead of it. A pause as long as the memory's
+    // shortest read latency means a lane waited on a read issued when it needed the tile.
+    for (int lane = 0; lane < 4; lane++) begin
+      if (longest_pause[lane] >= u_memory.latency_min) begin
+        fail($sformatf("lane %0d pauses %0d cycles in the window, as long as a tile read (%0d)", lane,
+                       longest_pause[lane], u_memory.latency_min));
       end
     end
     $display("FIGURE samples_per_kcycle %0d", samples * 1000 / (window_end - window_start));
