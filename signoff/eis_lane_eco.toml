@@ -14,11 +14,6 @@ gds = "build/eco/eis_lane/final/eis_lane.gds"
 start = "build/eis_lane/results/5_route.def"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 reason = "the kit update lands as an ECO on the signed-off lane, whose abstract the top places four times"
-# The ECO's repair upsized these 14 cells, and legalization then shifted each by at most 1.1 um. The
-# specification allows the ECO to move 5% of the cells; make check-eco counts these 14 (0.04%).
-except = ["input499", "rebuffer1529", "rebuffer2967", "rebuffer3001", "rebuffer6398", "rebuffer789",
-  "u_cache._06835_", "u_cache._06897_", "u_cache._07431_", "u_cache._08710_", "u_cache._09413_",
-  "u_cache.u_coord_input.in_word[6]$_DFF_P_", "u_cache.u_tag_store._0980_", "u_cache.u_tag_store._0988_"]
 
 # Updated kit at each corner
 # Its Liberty lacks the banned cells, and its extraction rules carry the raised wire capacitance.
@@ -89,4 +84,4 @@ reason = "scan flops are swapped in after the floorplan and chains are stitched 
 [[extra_bench]]
 top = "tb_eis_lane"
 files = ["tb/tb_eis_lane.sv"]
-plusargs = ["+test=latency", "+test=walk", "+test=chroma", "+test=misses", "+test=crowded", "+test=backtoback", "+test=r16", "+test=hintwait", "+test=frames", "+test=stale", "+test=stalls"]
+plusargs = ["+test=latency", "+test=walk", "+test=chroma", "+test=misses", "+test=crowded", "+test=backtoback", "+test=r16", "+test=hintwait", "+test=frames", "+test=stale", "+test=stalls", "+test=victims"]
