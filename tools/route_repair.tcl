@@ -22,6 +22,19 @@ if {[info exists ::env(ROUTE_XTALK_RULES)] && $::env(ROUTE_XTALK_RULES) ne ""} {
   report_worst_slack -max
 }
 
+# Repair hold against the crosstalk bound
+# With a second rules file, hold is timed once with the couplings left out, the bound for neighbours
+# that switch the same way, and repaired to a margin of its own.
+if {[info exists ::env(ROUTE_XTALK_HOLD_RULES)] && $::env(ROUTE_XTALK_HOLD_RULES) ne ""} {
+  if {![file readable $::env(ROUTE_XTALK_HOLD_RULES)]} {
+    error "route_repair: no coupling rules file $::env(ROUTE_XTALK_HOLD_RULES)"
+  }
+  repair_routed_timing -skip_design -setup_margin 0 -hold_margin $::env(ROUTE_XTALK_HOLD_MARGIN) \
+    -extract_args [list -ext_model_file $::env(ROUTE_XTALK_HOLD_RULES)]
+  puts "Crosstalk repair: hold without couplings"
+  report_worst_slack -min
+}
+
 # Repair setup and hold once more on extracted parasitics
 # The estimates before routing miss a few picoseconds on each path, so this restores the margins.
 # The flow drops its own margins before this step, so the level passes its margins under names of its own.
