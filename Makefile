@@ -314,6 +314,7 @@ $(TOP)/results/5_route.odb: $(TOP)/results/5_1_grt.odb scripts/coupling_rules.py
 	@echo "route-top: detailed route, repair and fill"
 	@mkdir -p $(TOP)/rules
 	@python3 scripts/coupling_rules.py $(PLATFORM_DIR)/rcx_patterns.rules $(TOP)/rules/rcx_couplings_x2.rules --factor 2
+	@python3 scripts/coupling_rules.py $(PLATFORM_DIR)/rcx_patterns.rules $(TOP)/rules/rcx_couplings_x0.rules --factor 0
 	@$(call orfs,top,$(TOP),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,make_route)
 	@grep -h "Number of violations\|^worst slack" $(TOP)/logs/5_2_route.log | tail -3
 	@DESIGN_ODB=$@ DEF_FILE=$(TOP)/results/5_route.def $(LAYOUT_CMD) flow/write_def.tcl > $(TOP)/logs/5_4_write_def.log 2>&1

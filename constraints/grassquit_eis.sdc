@@ -101,6 +101,14 @@ if {$mode eq "flow"} {
   set_multicycle_path -hold 9 -to $main_scan_outputs
 }
 
+# Repair the main scan inputs' hold with 20 ps more in hand
+# Shift mode measures them from a clock reference about 7 ps later than the flow's, and flat timing
+# with the couplings left out read scan_in[37] at -5.3 ps where the top alone read +3.3 ps (T28).
+# This budget serves the flow alone; the sign-off modes keep the minimum delay of 0.
+if {$mode eq "flow"} {
+  set_input_delay {*}$outside -min -20 $main_scan_inputs
+}
+
 # Main reset
 # rst_n asserts the reset synchronizer asynchronously, so it is bounded by one main cycle and has no hold check.
 # In shift mode the synchronizer is bypassed and rst_n is timed as a scan input instead.

@@ -91,6 +91,10 @@ export ROUTE_SETUP_MARGIN = 15
 # is written at the route step by scripts/coupling_rules.py); 20 ps covers the lane's side of a link.
 export ROUTE_XTALK_RULES = $(WORK_HOME)/rules/rcx_couplings_x2.rules
 export ROUTE_XTALK_MARGIN = 20
+# Hold is then repaired once with the couplings left out. Flat timing read a scan input's hold 8.6 ps
+# worse than the top alone did, and the bound took 11.3 ps more (T27), so the margin is 10 ps.
+export ROUTE_XTALK_HOLD_RULES = $(WORK_HOME)/rules/rcx_couplings_x0.rules
+export ROUTE_XTALK_HOLD_MARGIN = 10
 
 # Final report
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.
