@@ -193,6 +193,7 @@ signoff: layout
 	@echo "signoff: grassquit_eis, every check"
 	@$(SIGNOFF) run signoff/grassquit_eis.toml $(SIGNOFF_RELEASE) -j $(THREADS) --out $(BUILD)/signoff/grassquit_eis
 	@$(MAKE) --no-print-directory xcheck check-floorplan check-routed scan-shift-lane scan-shift-top flat-timing vt-share
+	@$(MAKE) --no-print-directory link-table xtalk xtalk-bad
 	@$(MAKE) --no-print-directory eco check-routed-eco
 	@echo "signoff: eis_lane after the kit-update ECO, every check"
 	@$(SIGNOFF) run signoff/eis_lane_eco.toml $(SIGNOFF_RELEASE) -j $(THREADS) --out $(BUILD)/signoff/eis_lane_eco
