@@ -661,7 +661,10 @@ east, and the floorplan follows it.
   that only the outer columns' wires cross an inner column, on M6. The 5 um
   channel between a side's columns serves the outer column's pins and is
   kept free of logic. The tag store, queue and window select sit between the
-  sides, and the filter runs along the south edge towards the pins.
+  sides, and the filter runs along the south edge towards the pins. The strip
+  under the outer east banks is a dead end for wires, so a soft blockage keeps
+  logic out of it, and the lane's clock pin stands at x 69 to 71 um of the
+  south edge (runs/L12.rst).
 
 Utilization is the standard-cell area, taps included and fill excluded, over
 the core area less the macro footprints. The project's own script measures it
@@ -740,10 +743,19 @@ That is about 730 signals without scan and 790 with it. At a pitch of 48 nm
 on M4 and 64 nm on M6, a 30 um corridor holds about 1,090 horizontal tracks
 on the two layers, before the power grid takes its share.
 
+The routed top does not use the corridor evenly. Under each lane's pins its
+walker, prefetcher and link fill 40 to 64% of the rows, and their own short
+wires double the horizontal demand there, while the corridor between the
+lanes' pins is 2 to 12% full (runs/T27.rst).
+
 Power grid
 ----------
 
-Each lane has M1/M2 rails and M5/M6 straps, and its supply pins are on M6. The
+Each lane has M1/M2 rails and M5/M6 straps, and its supply pins are on M6.
+At both levels the M5 pairs stand at a 5.7 um pitch, ten of the global
+router's 0.57 um cells, and each pair lies inside one cell, because the router
+charges the via stacks from the rails to M5 to the cells that hold them
+(runs/L11.rst, runs/T27.rst). The
 top adds M7 straps at a 10.8 um pitch over everything, including the lanes,
 and M8 and M9 carry power only. Because M8 carries no signal, its 1.6 um
 straps stand at a 5.2 um pitch, so that every M7 strap meets the supply every
@@ -766,6 +778,17 @@ their own pins.
 
 Sizes and margins
 -----------------
+
+Crosstalk margin
+~~~~~~~~~~~~~~~~
+
+The corridor's buses run on neighbouring tracks for hundreds of microns, so
+most of a long link's capacitance is coupling. The project bounds crosstalk by
+timing each routed level twice: setup at SS with every coupling counted twice,
+and hold at FF with the couplings left out (``make xtalk``). Every hold path
+and every link of the link table must meet that bound. The top's repair after
+routing meets it by repairing setup once with doubled couplings, to 20 ps,
+and hold once without them, to 10 ps, before its usual repair (runs/xtalk.rst).
 
 Throughput
 ~~~~~~~~~~

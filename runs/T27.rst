@@ -113,6 +113,99 @@ tightest cell                      124% at         130% at
                                    (337.4, 4.6)    (197.2, 4.6)
 =================================  ==============  ==============
 
+Why T21 stalled in the detailed route
+-------------------------------------
+
+T21 and T23 were run again from commit 959ab36 at three threads, T23 with the
+lane grid of commit 8e266db. Both matched their records up to the global route
+(T21: +35.0 ps after placement and 626 tracks over; T23: 1,380 over before the
+repair, then +48.3 ps and +4.1 ps at the flow's end). T23's detailed route
+again reached no violation. T21's came down to 349 violations at iteration 10
+and 217 at iteration 12. Its first pass ended with 80 after 14.5 minutes, and
+the reroute in the repair on extracted wires did not clear them. The record's
+330 to 386 after twelve rounds was not matched exactly. The detailed route
+alone, run again at two threads, gave the same counts as at three threads
+through iteration 11.
+
+Every violation lies in the corridor (y = 0.2 to 32.5 um), in two windows:
+x = 190 to 211 um under lane 0 and x = 330 to 346 um under lane 1. They are
+shorts and spacing faults between signal nets on M2 and M4. Most of them are
+on the walkers' own nets and on the buffers that drive them. Of the last 80,
+71 lie within 0.3 um of the top's own M5 power pairs at x = 200.64, 335.64
+and 341.04 um, although such columns cover only 17% of the width. Each strap
+of a pair has a stack of vias down to the M2 rails every 0.54 um along the
+corridor.
+
+=================================  ==============  =====================
+T21's violations                   iteration 10    end of the first pass
+=================================  ==============  =====================
+all                                349             80
+shorts on M2, M4, M6               97, 45, 28      16, 3, 4
+shorts on M3, M5, M7               9               0
+spacing and line ends on M2        72              32
+spacing and line ends on M4        50              18
+other metal faults                 17              2
+via faults (V2 to V6)              31              5
+under lane 0, under lane 1         240, 109        66, 14
+within 0.3 um of an M5 power pair  223 (64%)       71 (89%)
+=================================  ==============  =====================
+
+.. code-block:: text
+
+   violation type: Lef58EolKeepOut
+           srcs: net:u_datapath.g_lane\[0\].u_walker.u_axis_x._0149_ net:net8901
+           bbox = (200.4890, 25.4520) - (200.5150, 25.4520) on Layer M2
+   violation type: Corner Spacing
+           srcs: net:VSS net:net14166
+           bbox = (200.6920, 29.6880) - (200.7250, 29.6880) on Layer M4
+
+The lane's low M6 pins change nothing in the corridor. With L10's abstract,
+the top has 208 more V6 via arrays on the lanes' M7 straps (at y = 33.6 and
+39.0 um, over the lanes), and the lower ends of 51 M7 straps move from 34.94
+to 33.58 um. L10's abstract without its four M6 shapes below y = 11.7 um is
+identical to L11's, so each run below changes a single input:
+
+=====  ===========  ========  =========  ========  ==========  ========  ====================
+run    lane views   abstract  placement  walker 0  pins at x   overflow  detailed route
+                                         median x  195-210 um
+=====  ===========  ========  =========  ========  ==========  ========  ====================
+T21    L10          L10       +35.0 ps   186.8 um  7,925       626       80 left
+T21x   L10          L11       +41.7 ps   187.1 um  7,939       540       57 left, same places
+T23x   L11          L10       +26.3 ps   186.9 um  7,789       811       1,661 left when its
+                                                                         first pass ended at
+                                                                         iteration 8
+T23    L11          L11       +51.0 ps   178.4 um  6,870       1,380     none
+T23d   L11, density L11       +21.6 ps   178.8 um  6,956       601       none
+       0.605
+=====  ===========  ========  =========  ========  ==========  ========  ====================
+
+The pins counted are the signal pins of the cells that are placed in the
+corridor between x = 195 and 210 um, where the pairs at 195.24, 200.64 and
+206.04 um stand. The overflow is the figure printed at the end of the global
+route. Taking the low pins out of T21 did not help, and putting them back
+into T23 made it stall. The pins do move the placement, because the placer's
+routing estimate reads them. The global placement logs of T21 and T21x agree
+in wire length to iteration 100 and first differ in that estimate. The
+lane's grid therefore did not decide the route by itself. Each run placed
+lane 0's walker and prefetcher in one of two arrangements, and the
+arrangement decided the route. In T21, T21x and T23x, 95% of the walker's
+cells lie west of x = 210 um, against 206 um in T23 and T23d, and the corridor
+holds 12 to 16% more pins over the three pairs.
+
+T21m tested this cause with the placement held. It started from T21's own
+global route, with the 1,102 via stacks of the top's M5 pairs in the corridor
+at x = 185 to 215 and 325 to 350 um removed, and only the detailed route was
+run again. It reached 650 violations at iteration 2, 42 at iteration 4 and
+none at the end of its first pass. The whole step, including the repair on
+extracted wires, took 1.9 minutes and ended at +53.4 ps and +10.3 ps. T21m is
+a test, not a fix, because the cells in those windows lose their straps.
+
+Not checked: only five placements were compared, so it is not known how often
+each arrangement occurs. T21, T21x and T23x were stopped in the repair after
+the detailed route, and T23d ran to the end of the flow (+42.2 ps, +10.2 ps).
+No sign-off ran on any of these runs. T27's grid, with each M5 pair inside one routing cell, is the pitch rule
+that L11 applied to the lane.
+
 What was not settled
 --------------------
 
