@@ -102,7 +102,7 @@ if {$mode eq "flow"} {
 }
 
 # Repair the main scan inputs' hold with 20 ps more in hand
-# Shift mode measures them from a clock reference about 7 ps later than the flow's, and flat timing
+# Shift mode measures them from another clock reference than the flow, and flat timing
 # with the couplings left out read scan_in[37] at -5.3 ps where the top alone read +3.3 ps (T28).
 # This budget serves the flow alone; the sign-off modes keep the minimum delay of 0.
 if {$mode eq "flow"} {
