@@ -102,16 +102,19 @@ The fix
 
 ``flow/top/pdn.tcl`` sets the M5 pairs at a 5.7 um pitch, ten routing cells,
 each pair inside one (t2). T27 is that grid with lane L12's views and the
-crosstalk repair (runs/xtalk.rst), run by the flow from synthesis to GDS:
+crosstalk repair, run by the flow from synthesis to GDS; T28 and T29 add the
+hold side of that repair and the scan inputs' hold budget (runs/xtalk.rst),
+and T29 is the layout of release 1.2.
 
-=================================  ==============  ==============
-figure                             T26             T27
-=================================  ==============  ==============
-tracks over, first pass            1,397           652
-tracks over, stage's end           1,089           607
-tightest cell                      124% at         130% at
-                                   (337.4, 4.6)    (197.2, 4.6)
-=================================  ==============  ==============
+=================================  ==============  ==============  ==============
+figure                             T26             T27 and T28     T29
+=================================  ==============  ==============  ==============
+tracks over, first pass            1,397           652             635
+tracks over, stage's end           1,089           607             539
+tightest cell                      124% at         130% at         131% at
+                                   (337.4, 4.6)    (197.2, 4.6)    (196.1, 25.1)
+router violations, last round      0               0               0
+=================================  ==============  ==============  ==============
 
 Why T21 stalled in the detailed route
 -------------------------------------
@@ -209,8 +212,8 @@ that L11 applied to the lane.
 What was not settled
 --------------------
 
-The top's global route still ends about 600 tracks over its adjusted capacity,
+The top's global route still ends 539 tracks over its adjusted capacity (T29),
 under the lanes' pins, where each walker packs the corridor. The router reports
-free tracks on every one of those edges, and the detailed route of T27 clears
-them. Holding a thinner walker under its own lane, so that the demand evens out
+free tracks on every one of those edges, and the detailed routes of T27 to
+T29 clear them. Holding a thinner walker under its own lane, so that the demand evens out
 as in p6, needs a placement control that the trials above did not find.

@@ -78,6 +78,16 @@ T25  top    final, GDS      +45.5    0          +8.4     580       0      n/a   
                                                                                       -14.8 at lane 0's sample port
 T26  top    final, GDS      +57.6    0          +11.9    1,089     0      68,543     sample ports at the east end; release 1.1;
                                                                                       see T21.rst
+L12  lane   final, views    +70.7    0          +12.5    0         0      10,487     soft blockage under the outer east banks,
+                                                                                      clock pin held; seeds 2 to 4 route; see L12.rst
+t1-q top    global route    n/a      n/a        n/a      7 to      n/a    n/a        22 grid and walker spreading trials on T26's
+                                                         2,194                        netlist; see T27.rst
+T27  top    final, GDS      +72.1    0          +10.5    607       0      68,582     M5 pairs in one cell, L12, setup repaired at
+                                                                                      the crosstalk bound; see T27.rst, xtalk.rst
+T28  top    final, GDS      +72.1    0          +12.6    607       0      68,583     T27 and hold repaired without couplings;
+                                                                                      flat hold at the bound -5.3; see xtalk.rst
+T29  top    final, GDS      +61.7    0          +12.4    539       0      68,623     T28 and 20 ps more hold on the scan inputs;
+                                                                                      make xtalk passes; release 1.2
 ===  =====  ==============  =======  =========  =======  ========  =====  =========  ==============================================
 
 Bench and model runs
