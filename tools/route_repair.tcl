@@ -35,6 +35,11 @@ if {[info exists ::env(ROUTE_XTALK_HOLD_RULES)] && $::env(ROUTE_XTALK_HOLD_RULES
   report_worst_slack -min
 }
 
+# Keep slews under a level's own limit in the last repair
+if {[info exists ::env(ROUTE_MAX_SLEW)] && $::env(ROUTE_MAX_SLEW) ne ""} {
+  set_max_transition $::env(ROUTE_MAX_SLEW) [current_design]
+}
+
 # Repair setup and hold once more on extracted parasitics
 # The estimates before routing miss a few picoseconds on each path, so this restores the margins.
 # The flow drops its own margins before this step, so the level passes its margins under names of its own.
