@@ -95,6 +95,9 @@ export ROUTE_XTALK_MARGIN = 20
 # worse than the top alone did, and the bound took 11.3 ps more (T27), so the margin is 10 ps.
 export ROUTE_XTALK_HOLD_RULES = $(WORK_HOME)/rules/rcx_couplings_x0.rules
 export ROUTE_XTALK_HOLD_MARGIN = 10
+# Keep slews 10 ps under the library's 320 ps in the last repair: sign-off's extraction read a hold
+# buffer's output at 321.7 ps where the repair's own had left it within the limit (T29).
+export ROUTE_MAX_SLEW = 310
 
 # Final report
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.
