@@ -435,19 +435,25 @@ but you should know them before you rely on the block.
 * The project's own equivalence run of the top gives no answer within half
   an hour, so the repository's CI proves the lane alone. The sign-off's
   equivalence check passes at both levels.
-* The top is not buffered against crosstalk. The router's crosstalk cures
-  are left out at the top's global route, since with them its repair puts
-  back thousands of buffers untimed and misses by 100 to 280 ps. Release 1.1
-  tried them again with the corridor laid out by its data flow: 29,584
-  buffers, and -278.9 ps at the end of the stage against +12.0 ps without
-  them (run T22, ``runs/T21.rst``). No check of the sign-off covers
-  crosstalk, so run your own signal-integrity analysis at the chip.
-* The corridor keeps one-cycle links of up to 609 um, each a single
+* The sign-off's timing has no crosstalk term. The project bounds it instead
+  (``make xtalk``, ``runs/xtalk.rst``): setup at SS with every coupling
+  capacitance counted twice, hold at FF with the couplings left out, on each
+  level and on the flat top. On L12 and T29 every hold path and every
+  corridor link meets that bound, with no setup miss elsewhere either. The
+  thinnest figures are +15.2 ps setup on the relay's fill data into lane 3
+  and +1.2 ps hold on ``rst_n`` into the reset synchronizer in shift mode.
+  The bound is pessimistic, since it takes every neighbour switching the
+  worst way at the same moment on data and clock paths alike. It covers delay
+  only: glitches on quiet nets are not analysed, so run your own
+  signal-integrity analysis at the chip for those. The router's own crosstalk
+  cures stay off at the top (``runs/T21.rst``).
+* The corridor keeps one-cycle links of up to 610 um, each a single
   register-to-register stage between the own region and lane 3's end of the
   corridor, or between a lane and the sample ports at the east end. The
   longest are the top's reset to lane 3's sample port, lane 3's status,
   lane 0's samples, lane 3's fetch credit, walk enable, band completion and
-  vertex data, with at least 125 ps of slack (run T26, ``runs/T21.rst``). No
+  vertex data, with at least 179 ps of slack at factor 1 and 15 ps at the
+  crosstalk bound (run T29, ``runs/links_T29.rst``, ``runs/xtalk.rst``). No
   handshake crosses the corridor twice in one cycle.
 * The segment stamp of a cache line counts modulo 4, so a line untouched for
   three segments reads as protected. This costs throughput only, never data.
