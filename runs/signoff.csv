@@ -4,18 +4,18 @@ eis_lane,bench_samples_per_kcycle,3581
 eis_lane,bench_tiles_fetched,654
 eis_lane,bench_window_end_ns,49460
 eis_lane,bench_window_start_ns,25452
-eis_lane,cell_area_um2,4774.95
+eis_lane,cell_area_um2,4799.01
 eis_lane,core_area_um2,12830.9
 eis_lane,die_area_um2,13080
 eis_lane,excepted_endpoints,8
 eis_lane,exceptions,3
-eis_lane,hold_slack_ns,0.010505
+eis_lane,hold_slack_ns,0.012153
 eis_lane,period_ns,1
-eis_lane,power_mw,45.6503
-eis_lane,setup_slack_ns,0.032917
+eis_lane,power_mw,46.0292
+eis_lane,setup_slack_ns,0.069868
 eis_lane,synth_cells,25739
 eis_lane,timed_endpoints,29184
-eis_lane,wire_length_um,214691
+eis_lane,wire_length_um,210908
 eis_lane_eco,bench_demand_misses,5
 eis_lane_eco,bench_samples_per_kcycle,3581
 eis_lane_eco,bench_tiles_fetched,654
