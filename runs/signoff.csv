@@ -38,19 +38,19 @@ grassquit_eis,bench_samples_per_kcycle,3581
 grassquit_eis,bench_tiles_fetched,654
 grassquit_eis,bench_window_end_ns,49460
 grassquit_eis,bench_window_start_ns,25452
-grassquit_eis,cell_area_um2,9001.56
+grassquit_eis,cell_area_um2,9081.24
 grassquit_eis,core_area_um2,90105.2
 grassquit_eis,die_area_um2,90998.5
-grassquit_eis,excepted_endpoints,1560
+grassquit_eis,excepted_endpoints,1562
 grassquit_eis,exceptions,12
-grassquit_eis,hold_slack_ns,0.006744
+grassquit_eis,hold_slack_ns,0.011249
 grassquit_eis,max_delays_ns,11
 grassquit_eis,period_ns,1
-grassquit_eis,power_mw,244.972
-grassquit_eis,setup_slack_ns,0.07661
-grassquit_eis,synth_cells,52234
+grassquit_eis,power_mw,246.492
+grassquit_eis,setup_slack_ns,0.084258
+grassquit_eis,synth_cells,51836
 grassquit_eis,timed_endpoints,50871
-grassquit_eis,wire_length_um,957395
+grassquit_eis,wire_length_um,984727
 grassquit_eis_eco,bench_demand_misses,5
 grassquit_eis_eco,bench_samples_per_kcycle,3581
 grassquit_eis_eco,bench_tiles_fetched,654
