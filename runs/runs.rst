@@ -87,7 +87,9 @@ T27  top    final, GDS      +72.1    0          +10.5    607       0      68,582
 T28  top    final, GDS      +72.1    0          +12.6    607       0      68,583     T27 and hold repaired without couplings;
                                                                                       flat hold at the bound -5.3; see xtalk.rst
 T29  top    final, GDS      +61.7    0          +12.4    539       0      68,623     T28 and 20 ps more hold on the scan inputs;
-                                                                                      make xtalk passes; release 1.2
+                                                                                      make xtalk passes
+T30  top    final, GDS      +61.7    0          +12.4    539       0      68,623     T29 with a 310 ps slew limit in the last
+                                                                                      repair (1 cell changed); release 1.2
 ===  =====  ==============  =======  =========  =======  ========  =====  =========  ==============================================
 
 Bench and model runs
