@@ -131,3 +131,24 @@ top    66,663    0      0        0      0        0         0
 The whole sign-off of the lane's ECO configuration passed before the release
 (setup +38.5 ps, hold +11.0 ps), and both ECO configurations passed again with
 the release bars in the run of ``runs/release_1.1.rst``.
+
+On L12 and T30 (release 1.2)
+----------------------------
+
+Under the updated kit neither level of release 1.2 needs repair. In the run of
+``runs/release_1.2.rst`` the ECO's own timing of the frozen lane with the
+updated kit read +63.5 ps setup and +12.6 ps hold (func mode, slow and fast
+corners), and of the top +42.3 ps and +5.3 ps, with no slew or capacitance
+miss and no banned cell placed, so ``eco.tcl`` changed nothing. The frozen
+checks of both ECO configurations pass with no ``except`` entry.
+
+=====  ========  =====  =======  =====  =======  ========  ======
+level  standard  added  resized  moved  removed  replaced  banned
+       cells                                                left
+=====  ========  =====  =======  =====  =======  ========  ======
+lane   32,766    0      0        0      0        0         0
+top    67,411    0      0        0      0        0         0
+=====  ========  =====  =======  =====  =======  ========  ======
+
+Both ECO configurations passed their whole sign-off with the release bars in
+that run: lane setup +63.9 ps and hold +12.4 ps, top +77.3 ps and +10.7 ps.
