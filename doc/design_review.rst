@@ -10,7 +10,11 @@ section Walker links), given only the requirements and the changed
 specification, which worked the cases below cycle by cycle through the RTL
 and in the top bench with added checks, and found no fault. Rows M1 to M8 are
 the mutants that survived the sign-off's mutant check of release 1.1, each
-with the bench check that now catches it or the reason why no check can. Every fix
+with the bench check that now catches it or the reason why no check can. The
+lane's checks are runs of the lane bench, which the sign-off counts outside a
+release only; with the release bars it counts the top bench alone, which
+does not reach lane mutants 15, 19 and 98, so release 1.2's mutant check
+still lists them, with 101, as lane survivors (``runs/release_1.2.rst``). Every fix
 below is in the specification. A row is marked "passes" when its test runs
 and passes, "partly" when part of the test exists, and "open" when it has not
 run. The status is that of the bench and model runs of the commit that last

@@ -698,6 +698,8 @@ and 24,265 in the own region.
 The RTL of release 1.0 was frozen at commit 3541e22. Release 1.1 changed the
 top's links between the walkers and the shared units, for the reasons of
 runs/T18.rst (see Walker links), and its RTL is frozen at commit 8abdfa7.
+Release 1.2 keeps that RTL and changes only the layouts, the flow and the
+benches.
 From a freeze on, an RTL change needs a reason from a report, a review
 finding or a failing test, and the record of the run that follows names it.
 The freeze fixes the outline of each level that the lane's 52% starting
@@ -1019,7 +1021,8 @@ all        129,000         162,000             153,382      155,190
 The sign-off's size check counts logic cells only, leaving buffers and ties
 aside. It reads 25,725 cells in the lane (runs L9 to L11) and 50,332 at the
 top in run T19 of release 1.0, 153,232 in all. In run T26 of release 1.1 the
-top reads 52,072, 154,972 in all. The top's synthesis reads the lane's timing
+top reads 52,072, 154,972 in all, and in run T30 of release 1.2, synthesized
+on lane L12's view (51,836 cells), 51,700, 154,600 in all. The top's synthesis reads the lane's timing
 view, so its count moves a little with the lane's layout: 50,511 cells for
 T19 on L10, against 50,426 for T17 on L9. The check allows 1.5 times the
 cell figure of the locked limits, which it reads as a planned size. Since
