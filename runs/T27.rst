@@ -104,7 +104,8 @@ The fix
 each pair inside one (t2). T27 is that grid with lane L12's views and the
 crosstalk repair, run by the flow from synthesis to GDS; T28 and T29 add the
 hold side of that repair and the scan inputs' hold budget (runs/xtalk.rst),
-and T29 is the layout of release 1.2.
+and T30, which is T29 with its last repair held to 310 ps of slew (one hold
+buffer changed), is the layout of release 1.2 (``runs/release_1.2.rst``).
 
 =================================  ==============  ==============  ==============
 figure                             T26             T27 and T28     T29
