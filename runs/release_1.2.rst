@@ -57,6 +57,10 @@ check                       result
                             within 1 ps of the sign-off's
 ==========================  ==================================================
 
+The pictures in ``doc/images`` were drawn from L12 and T29. ``make pictures``
+on L12 and T30 (the working build, the same layouts as the release run's) drew
+them again byte for byte, so they stand for release 1.2.
+
 Release 1.1 against release 1.2
 -------------------------------
 
