@@ -222,6 +222,7 @@ include scan.mk
 include handoff.mk
 include links.mk
 include xtalk.mk
+include power.mk
 
 FORCE:
 
