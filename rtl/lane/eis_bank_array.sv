@@ -4,6 +4,7 @@ module eis_bank_array
   import eis_pkg::*;
 (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic             low_write,
   input  logic [1:0]       low_row_bank,
   input  logic [7:0]       low_address,
@@ -33,6 +34,7 @@ module eis_bank_array
 
     eis_sram_256x64 u_bank (
       .clk  (clk),
+      .test_enable(scan_en),
       .ce   (write | read_valid),
       .we   (write),
       .addr (address),

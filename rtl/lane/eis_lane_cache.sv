@@ -530,6 +530,7 @@ module eis_lane_cache
   // Read and write the banks
   eis_bank_array u_bank_array (
     .clk          (clk),
+    .scan_en      (scan_en),
     .low_write    (low_write),
     .low_row_bank (low_row_bank),
     .low_address  (low_address),

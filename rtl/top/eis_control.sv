@@ -186,6 +186,7 @@ module eis_control
   // Keyframe stores
   eis_keyframe_store u_keyframe_store (
     .clk          (clk),
+    .scan_en      (scan_en),
     .write_valid  (keyframe_write_valid),
     .write_store  (keyframe_write_store),
     .write_address(keyframe_write_address),
@@ -224,6 +225,7 @@ module eis_control
   // Vertex rows
   eis_vertex_store u_vertex_store (
     .clk         (clk),
+    .scan_en     (scan_en),
     .rst_n       (rst_top_n),
     .write_valid (vertex_write_valid),
     .write_slot  (vertex_write_slot),

@@ -4,6 +4,7 @@ module eis_datapath
   import eis_pkg::*;
 (
   input  logic                                  clk,
+  input  logic                                  scan_en,
   input  logic                                  rst_top_n,
   input  logic                                  rst_sync_n,
   input  logic                                  walk_enable,
@@ -334,6 +335,7 @@ module eis_datapath
   // Fetch tiles and drive the fill bus
   eis_fill_engine u_fill_engine (
     .clk              (clk),
+    .scan_en          (scan_en),
     .rst_n            (rst_top_n),
     .rst_sync_n       (rst_sync_n),
     .frame_luma_base  (frame_luma_base),

@@ -4,6 +4,7 @@ module eis_fill_engine
   import eis_pkg::*;
 (
   input  logic                                  clk,
+  input  logic                                  scan_en,
   input  logic                                  rst_n,
   input  logic                                  rst_sync_n,
   input  logic [1:0][AXI_ADDR_BITS-1:0]         frame_luma_base,
@@ -339,6 +340,7 @@ module eis_fill_engine
 
   eis_sram_256x256 u_staging (
     .clk  (clk),
+    .test_enable(scan_en),
     .ce   (stage_enable),
     .we   (stage_write),
     .addr (stage_address),

@@ -2,6 +2,7 @@
 
 module eis_keyframe_store (
   input  logic            clk,
+  input  logic            scan_en,
   input  logic            write_valid,
   input  logic            write_store,
   input  logic [7:0]      write_address,
@@ -26,6 +27,7 @@ module eis_keyframe_store (
 
     eis_sram_256x64 u_sram (
       .clk  (clk),
+      .test_enable(scan_en),
       .ce   (store_enable),
       .we   (store_write),
       .addr (store_address),

@@ -4,6 +4,7 @@ module eis_vertex_store
   import eis_pkg::*;
 (
   input  logic                                   clk,
+  input  logic                                   scan_en,
   input  logic                                   rst_n,
   input  logic                                   write_valid,
   input  logic [$clog2(VERTEX_ROW_SLOTS)-1:0]    write_slot,
@@ -37,6 +38,7 @@ module eis_vertex_store
 
     eis_sram_256x64 u_sram (
       .clk  (clk),
+      .test_enable(scan_en),
       .ce   (store_write || store_read),
       .we   (store_write),
       .addr (store_address),

@@ -169,6 +169,7 @@ module grassquit_eis
   // Interpolators, prefetchers, fill engine and port stages
   eis_datapath u_datapath (
     .clk               (clk),
+    .scan_en           (scan_en),
     .rst_top_n         (rst_top_n),
     .rst_sync_n        (rst_sync_n),
     .walk_enable       (walk_enable),
