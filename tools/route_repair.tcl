@@ -16,8 +16,9 @@ if {[info exists ::env(ROUTE_XTALK_RULES)] && $::env(ROUTE_XTALK_RULES) ne ""} {
   if {![file readable $::env(ROUTE_XTALK_RULES)]} {
     error "route_repair: no coupling rules file $::env(ROUTE_XTALK_RULES)"
   }
+  # Only the failing paths' cells change: T31's round rebuffered 880 ends' paths at once, 3,743 buffers.
   repair_routed_timing -skip_hold -skip_design -setup_margin $::env(ROUTE_XTALK_MARGIN) \
-    -extract_args [list -ext_model_file $::env(ROUTE_XTALK_RULES)]
+    -extract_args [list -ext_model_file $::env(ROUTE_XTALK_RULES)] -repair_args [list -few_cells]
   puts "Crosstalk repair: setup with couplings doubled"
   report_worst_slack -max
 }
