@@ -243,12 +243,12 @@ clock_report = CORNER_NAME=$(4) CORNER_LIBS='$(call corner_libs,$(call corner_of
 
 # Lane clock tree
 $(LANE)/stamps/cts: FORCE
-	@scripts/stamp.sh $@ flow/lane/config.mk flow/cts_setup.tcl flow/sram_clocks.tcl flow/cts_repair.tcl
+	@scripts/stamp.sh $@ flow/lane/config.mk flow/cts_setup.tcl flow/sram_clocks.tcl flow/scan_order.tcl flow/cts_repair.tcl
 
 $(LANE)/results/4_cts.odb: $(LANE)/results/3_place.def $(LANE)/stamps/cts
 	@echo "cts-lane: clock tree, memory clocks and repair at both corners"
 	@$(call orfs,lane,$(LANE),do-cts,make_cts)
-	@grep -h "^Memory clocks\|^Port buffers\|^worst slack" $(LANE)/logs/4_1_cts.log
+	@grep -h "^Memory clocks\|^Port buffers\|^Scan order\|^worst slack" $(LANE)/logs/4_1_cts.log
 	@$(call clock_report,eis_lane,lane_macro_libs,$@,slow,$(LANE)/reports/4_clock_tree_slow.txt)
 	@$(call clock_report,eis_lane,lane_macro_libs,$@,fast,$(LANE)/reports/4_clock_tree_fast.txt)
 	@DESIGN_ODB=$@ DEF_FILE=$(LANE)/results/4_cts.def $(LAYOUT_CMD) flow/write_def.tcl > $(LANE)/logs/4_2_write_def.log 2>&1
@@ -287,12 +287,12 @@ route-lane: $(LANE)/final/eis_lane.def
 # Top clock tree: trunk, taps, register trees and balance
 $(TOP)/stamps/cts: FORCE
 	@scripts/stamp.sh $@ flow/top/config.mk flow/top/clock_trunk.tcl flow/top/clock_balance.tcl flow/cts_setup.tcl \
-	  flow/sram_clocks.tcl flow/cts_repair.tcl flow/top/post_cts.tcl
+	  flow/sram_clocks.tcl flow/scan_order.tcl flow/cts_repair.tcl flow/top/post_cts.tcl
 
 $(TOP)/results/4_cts.odb: $(TOP)/results/3_place.def $(TOP)/stamps/cts
 	@echo "cts-top: trunk, taps, register trees, balance and repair at both corners"
 	@$(call orfs,top,$(TOP),do-cts,make_cts)
-	@grep -h "^Memory clocks\|^Port buffers\|^Clock trunk\|^Clock taps\|^Clock balance\|^Reset delay\|^worst slack" $(TOP)/logs/4_1_cts.log
+	@grep -h "^Memory clocks\|^Port buffers\|^Scan order\|^Clock trunk\|^Clock taps\|^Clock balance\|^Reset delay\|^worst slack" $(TOP)/logs/4_1_cts.log
 	@$(call clock_report,grassquit_eis,top_macro_libs,$@,slow,$(TOP)/reports/4_clock_tree_slow.txt)
 	@$(call clock_report,grassquit_eis,top_macro_libs,$@,fast,$(TOP)/reports/4_clock_tree_fast.txt)
 	@DESIGN_ODB=$@ DEF_FILE=$(TOP)/results/4_cts.def $(LAYOUT_CMD) flow/write_def.tcl > $(TOP)/logs/4_2_write_def.log 2>&1

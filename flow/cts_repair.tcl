@@ -3,6 +3,9 @@
 # Put the memories on the register tree
 source $::env(PROJECT_ROOT)/flow/sram_clocks.tcl
 
+# Keep each scan chain within a clock leaf as far as it goes
+source $::env(PROJECT_ROOT)/flow/scan_order.tcl
+
 # Read the constraints again with the tree built
 # The port budgets then count from the registers' mean clock arrival, through a reference pin.
 set ::clock_tree_built 1

@@ -41,11 +41,21 @@ foreach inst [$block getInsts] {
   if {$net eq "NULL"} {
     continue
   }
+
+  # Take a gated memory's clock gate off the tree in its place
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      $net setSigType CLOCK
+      set iterm [[$driver getInst] findITerm CLK]
+      set net [$iterm getNet]
+      break
+    }
+  }
   set port [clock_port $net]
   if {$port eq ""} {
     utl::error FLW 941 "Memory [$inst getName] has a clock that no port drives through buffers."
   }
-  lappend ::sram_clock_pins [list [$inst getName] $port]
+  lappend ::sram_clock_pins [list [[$iterm getInst] getName] $port [[$iterm getMTerm] getName]]
   $iterm disconnect
 }
 puts "Memory clocks: [llength $::sram_clock_pins] pins taken off the tree"
