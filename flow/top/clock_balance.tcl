@@ -95,8 +95,8 @@ proc tap_summary {} {
 }
 
 # Delay a tap's input by one buffer
-proc delay_tap {name} {
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [sta::find_pin $name/A] \
+proc delay_tap {name {cell BUFx4_ASAP7_75t_R}} {
+  insert_buffer -buffer_cell $cell -load_pins [sta::find_pin $name/A] \
     -buffer_name ${name}_delay -net_name ${name}_delay
   estimate_parasitics -placement
 }
@@ -131,6 +131,14 @@ foreach tap $::clock_taps {
       break
     }
     delay_tap $name
+    incr added
+    set arrival [tap_arrival $tap]
+  }
+
+  # Close the rest with a faster buffer where it is over a quarter of a step
+  # A whole step is about 35 ps at the slow corner, so the taps ended up to a step apart (T33).
+  if {$added > 0 && $target - $arrival > ($arrival - $before) / $added / 4} {
+    delay_tap $name BUFx2_ASAP7_75t_L
     incr added
     set arrival [tap_arrival $tap]
   }
