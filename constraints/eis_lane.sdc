@@ -51,9 +51,15 @@ set_load 4.0 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set link_budget [expr {0.55 * $clk_period}]
+
+# Hold budget of the links
+# Each link's input arrives at least 30 ps after the lane's mean clock arrival at the fast corner.
+# With a budget of 0 the lane padded every input with hold cells, four times over, although the top's
+# links then met hold at the lane's pins with 64 ps or more to spare (T30, func mode, fast corner).
+set link_hold_budget 30
 set link_inputs [delete_from_list [all_inputs -no_clocks] [get_ports {scan_en scan_in*}]]
 set_input_delay {*}$outside -max $link_budget $link_inputs
-set_input_delay {*}$outside -min 0 $link_inputs
+set_input_delay {*}$outside -min $link_hold_budget $link_inputs
 set link_outputs [delete_from_list [all_outputs] [get_ports scan_out*]]
 set_output_delay {*}$outside -max $link_budget $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs
