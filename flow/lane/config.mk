@@ -51,7 +51,9 @@ export SCAN_CHAIN_FIRST = 0
 # Repair
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/dont_use.tcl
 export TNS_END_PERCENT = 100
-export SETUP_SLACK_MARGIN = 0
+# Aim 30 ps past the clock in every repair, before and after routing. With no margin the lane ended
+# 27.6 ps past it (L13b), where the crosstalk bound counts every coupling of the lane's side twice.
+export SETUP_SLACK_MARGIN = 30
 export HOLD_SLACK_MARGIN = 10
 
 # Clock tree
@@ -71,3 +73,4 @@ export CTS_ARGS = $(CTS_SKEW_ARGS) -sink_clustering_size 16 -sink_clustering_max
 export PRE_GLOBAL_ROUTE_TCL = $(FLOORPLAN_DIR)/global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/route_repair.tcl
 export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export ROUTE_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)

@@ -60,11 +60,14 @@ export SCAN_CHAIN_FIRST = 32
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/dont_use.tcl
 export TNS_END_PERCENT = 100
 # Aim past the clock before routing: the routed wires cost the long links across the corridor more
-# than the estimates do.
-export SETUP_SLACK_MARGIN = 40
-# Flat timing read the AXI inputs into the fill engine 8 ps worse than the top's own sign-off did
-# (-0.7 ps against +7.3 ps, T23), so the repairs before routing pad hold to 15 ps.
-export HOLD_SLACK_MARGIN = 15
+# than the estimates do. The crosstalk round after routing repairs the links with their couplings
+# counted twice, so 20 ps serve here.
+export SETUP_SLACK_MARGIN = 20
+# The repairs before routing pad hold to 5 ps. The repairs on extracted wires after routing keep
+# 10 ps, which covers the 8 ps by which flat timing read the AXI inputs into the fill engine worse
+# than the top's own sign-off did (T23). With 15 ps before routing, T30 added 2,000 hold cells
+# at the global route alone.
+export HOLD_SLACK_MARGIN = 5
 
 # Clock tree
 # A trunk along the corridor feeds a tap at each lane's clock pin and at each register group.
