@@ -88,13 +88,13 @@ export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/route_repair.tcl
 export ROUTE_HOLD_MARGIN = 10
 # Keep setup margin through the last repair: its own extraction read 4 to 6 ps where sign-off read -0.9 ps.
 export ROUTE_SETUP_MARGIN = 15
-# Repair the long links against the crosstalk bound before the last repair
+# Repair the long links against the crosstalk bound, before and after the last repair
 # The corridor's buses run on neighbouring tracks for hundreds of microns, so most of a link's
-# capacitance is coupling. Setup is first repaired with every coupling counted twice (the rules file
+# capacitance is coupling. Setup is repaired with every coupling counted twice (the rules file
 # is written at the route step by scripts/coupling_rules.py); 20 ps covers the lane's side of a link.
 export ROUTE_XTALK_RULES = $(WORK_HOME)/rules/rcx_couplings_x2.rules
 export ROUTE_XTALK_MARGIN = 20
-# Hold is then repaired once with the couplings left out. Flat timing read a scan input's hold 8.6 ps
+# Hold is then repaired with the couplings left out. Flat timing read a scan input's hold 8.6 ps
 # worse than the top alone did, and the bound took 11.3 ps more (T27), so the margin is 10 ps.
 export ROUTE_XTALK_HOLD_RULES = $(WORK_HOME)/rules/rcx_couplings_x0.rules
 export ROUTE_XTALK_HOLD_MARGIN = 10
