@@ -7,6 +7,7 @@ extraction after routing, or from its placement estimate where the run stopped
 earlier. Overflow is the global route's count of tracks over the adjusted
 capacity after repair. The router's count is that of the detailed route's last
 round. A run that decided something has a record of its own, named by its id.
+A figure marked n/r was not recorded for that run.
 
 ===  =====  ==============  =======  =========  =======  ========  =====  =========  ==============================================
 run  level  stage reached   WNS      TNS        hold     overflow  DRC    area um2   notes
@@ -90,6 +91,28 @@ T29  top    final, GDS      +61.7    0          +12.4    539       0      68,623
                                                                                       make xtalk passes
 T30  top    final, GDS      +61.7    0          +12.4    539       0      68,623     T29 with a 310 ps slew limit in the last
                                                                                       repair (1 cell changed); release 1.2
+L13a lane   final, GDS      +26.9    0          +12.4    4         0      n/r        gated SRAM clocks, gate as a leaf, scan
+                                                                                      chains by clock leaf; see L13.rst
+L13b lane   final, GDS      +27.6    0          +12.6    7         0      n/r        gate one level above the leaves
+L13c lane   final, GDS      +50.7    0          +12.1    0         0      n/r        L13b with 30 ps setup margins
+L13  lane   final, views    +48.1    0          +12.4    0         0      n/r        gate two levels up; release 1.3
+T31  top    final, GDS      +70.5    0          +12.9    2         0      n/r        on L13a; 14,181 buffers and hold cells;
+                                                                                      see T31.rst
+T32  top    final, GDS      +35.9    0          +13.1    8         0      n/r        no placer resizing; 13,558
+T33  top    final, GDS      +72.8    0          +12.6    14        0      n/r        crosstalk round on failing cells; 11,266
+T34  top    final, GDS      +78.7    0          n/r      7         0      n/r        T33 with setup margin 40; 11,367
+T35  top    final, GDS      +47.6    0          +13.1    15        0      n/r        on L13, finer tap balance; 11,278;
+                                                                                      crosstalk bound missed
+T36  top    final, GDS      +39.0    0          +13.1    n/r       0      n/r        hold margin 0 before routing; 12,575
+T37  top    final, GDS      +50.3    0          +13.1    23        0      n/r        hold margin -15; 11,258
+T39  top    final, GDS      n/r      0          n/r      15        0      n/r        full crosstalk repair, margin 40; 15,577
+T40  top    final, GDS      n/r      0          n/r      15        0      n/r        the same at 20 ps; 15,542
+T41  top    final, GDS      n/r      0          n/r      15        0      n/r        round without new buffers; 11,306;
+                                                                                      one link misses the bound
+T43  top    final, GDS      n/r      0          n/r      15        0      n/r        round extracted exactly; 11,480; one
+                                                                                      link misses after the last repair
+T44  top    final, GDS      +56.1    0          +13.0    15        0      n/r        both rounds again at the end; 11,480;
+                                                                                      release 1.3
 ===  =====  ==============  =======  =========  =======  ========  =====  =========  ==============================================
 
 Bench and model runs
