@@ -13,6 +13,10 @@ UTILIZATION = 0.52
 TAP_SHARE = 0.01
 MARGIN = 0.54
 
+# Lane core width of the frozen outline (commit 3541e22)
+# Later RTL may only fill that outline: the die-area goal of each level is its frozen outline.
+FROZEN_LANE_CORE_WIDTH = 133.488
+
 
 def lef_size(path, macro):
     text = open(path).read()
@@ -39,6 +43,9 @@ def lane(args, cells):
     needed = cell_area / UTILIZATION + 8 * bank_width * bank_height
     core_width = max(needed / core_height, 4 * bank_width + 2 * channel + 20.0)
     core_width = snap(core_width, SITE_WIDTH)
+    if core_width > FROZEN_LANE_CORE_WIDTH + 1e-6:
+        print(f"outline: lane core {core_width:.3f} um wide by area, held at the frozen {FROZEN_LANE_CORE_WIDTH:.3f} um")
+        core_width = FROZEN_LANE_CORE_WIDTH
     return core_width, core_height
 
 
