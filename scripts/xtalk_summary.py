@@ -137,6 +137,11 @@ def main():
                     elif failing2 > 0:
                         listed.append(f"setup at the bound, {LEVEL_TITLES[level]} in {mode} mode, group {group}: "
                                       f"{failing2} endpoints, worst {worst2:.1f} ps")
+                # Count a worst endpoint that moved between the factors too
+                # Where the worst paths carry no coupling, such as scan hops inside a clock leaf, the
+                # groups' figures agree at both factors while the coupled endpoints below them move.
+                changed |= any(abs(path["slack"] - first["again"][path["end"]]) > 0.05
+                               for path in second["worst"] if path["end"] in first["again"])
                 if not changed:
                     problems.append(f"{level} {mode} {side}: every figure is the same at factor {bound} as at factor 1")
                 ends = [path["end"] for path in second["worst"]]
