@@ -699,7 +699,9 @@ The RTL of release 1.0 was frozen at commit 3541e22. Release 1.1 changed the
 top's links between the walkers and the shared units, for the reasons of
 runs/T18.rst (see Walker links), and its RTL is frozen at commit 8abdfa7.
 Release 1.2 keeps that RTL and changes only the layouts, the flow and the
-benches.
+benches. Release 1.3 changes it once, for the power breakdown of release 1.2
+(runs/power.rst): each SRAM wrapper clocks its macro through a clock gate
+enabled by the macro's ``ce``, with ``scan_en`` as the gate's test enable.
 From a freeze on, an RTL change needs a reason from a report, a review
 finding or a failing test, and the record of the run that follows names it.
 The freeze fixes the outline of each level that the lane's 52% starting
@@ -774,9 +776,19 @@ Clock structure
 The main clock enters at the middle of the south edge, into the corridor. The
 top's tree runs a trunk along the corridor to a tap at each lane's clock pin
 and at the top's register groups, and it is balanced to the lanes' insertion
-delay taken from their timing views. The ring clock enters on the north edge
+delay taken from their timing views. Each tap's last gap to that delay is
+closed with a smaller buffer than the rest, so that the taps end within about
+half a buffer step of each other. The ring clock enters on the north edge
 and feeds only the ring node. In shift mode both clocks run at 100 MHz from
 their own pins.
+
+At both levels each SRAM's clock gate is taken off the tree with the memory
+and fed two tree levels above the nearest register leaf. The memories are
+then clocked about 35 ps (slow corner) before the registers, which eases the
+50 ps hold of their inputs and gives their read data the same time. After the
+tree is built, each scan chain is regrouped by clock leaf, in the order in
+which the location stitch first reaches each leaf, with its last flop kept in
+place. Only the hops between leaves then see the skew between leaves.
 
 Sizes and margins
 -----------------
@@ -789,8 +801,23 @@ most of a long link's capacitance is coupling. The project bounds crosstalk by
 timing each routed level twice: setup at SS with every coupling counted twice,
 and hold at FF with the couplings left out (``make xtalk``). Every hold path
 and every link of the link table must meet that bound. The top's repair after
-routing meets it by repairing setup once with doubled couplings, to 20 ps,
-and hold once without them, to 10 ps, before its usual repair (runs/xtalk.rst).
+routing meets it by repairing setup with doubled couplings, to 20 ps, and hold
+without them, to 10 ps, before its usual repair and again after it
+(runs/xtalk.rst, runs/T31.rst). The setup round sizes and rebuilds cells but
+adds no buffer, and it extracts every net exactly.
+
+Hold budgets and margins
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane's link inputs arrive at least 30 ps after the lane's mean clock
+arrival, 3% of the cycle, which is the least input delay of the lane's port
+budget. In release 1.2 the top's links met hold at the lanes' pins with 64 ps
+or more to spare at the fast corner, while each lane padded its link inputs
+for a budget of 0 with about 1,000 hold cells. Hold is repaired to 10 ps in the
+lane, and at the top to 5 ps before routing and 10 ps after it, on the plain
+extraction and on the couplings-free bound. The top's count of hold cells is
+set by that bound: with 0 or -15 ps before routing the repairs after routing
+put the cells back (runs/T31.rst).
 
 Throughput
 ~~~~~~~~~~

@@ -1,5 +1,5 @@
-L13: the lane with gated SRAM clocks
-====================================
+L13 and L14: the lane with gated SRAM clocks
+============================================
 
 What was tried
 --------------
@@ -84,3 +84,27 @@ cells by input.
 
 The runs used ``make route-lane`` and ``make lane-abstract``. The top's runs
 on these lanes are recorded in T31.
+
+L14: the frozen outline
+-----------------------
+
+The first release run of these settings (commit b94b78c) failed the lane's
+die-area goal, 13,085 um2 against 13,081 um2. The clock gates had grown the
+synthesized area enough to widen the lane's core by one site (133.542 um
+against the frozen 133.488 um), and the top grew with the lane. The outline
+script now holds the lane's core at its frozen width, and L14 is L13's flow on
+that outline.
+
+=====  ===========================  =======  ==========  ========  ========  ========  =============
+run    change                       buffers  hold cells  together  setup     overflow  spread (slow)
+=====  ===========================  =======  ==========  ========  ========  ========  =============
+L13    core 133.542 um wide         1,505    1,607       3,112     +48.1 ps  0         44.2 ps
+L14    frozen core, 133.488 um      1,483    2,886       4,369     +80.1 ps  0         69.2 ps
+=====  ===========================  =======  ==========  ========  ========  ========  =============
+
+One site less moved the clock tree far more than the cells: the registers'
+arrivals at the slow corner spread over 69.2 ps (L12 21.4 ps, L13 44.2 ps),
+the latest behind the miss queue's clock gates, and the extra skew took about
+1,300 more hold cells than L13. The tree builder's skew bound of 25 ps does
+not hold the gated branches. L14 is the lane of the next release run.
+

@@ -1,4 +1,4 @@
-T31 to T44: buffers and hold cells at the top
+T31 to T46: buffers and hold cells at the top
 =============================================
 
 What was tried
@@ -76,6 +76,7 @@ T41  sizing, then no new buffers                 7,048    4,258       11,306    
 T42  sizing only, setup margin 40                8,169    3,390       11,559                        FAIL
 T43  T41, every net extracted exactly            7,286    4,194       11,480                        FAIL
 T44  T43, both rounds again after the last one   7,287    4,193       11,480    +56.1 ps  15        PASS
+T46  T44 on lane L14 (frozen outline)           7,491    3,184       10,675    +67.5 ps  3         PASS
 ===  ==========================================  =======  ==========  ========  ========  ========  =========
 
 T30's crosstalk result is that of T29, from which it differs in one hold
@@ -111,14 +112,24 @@ The flow keeps T35's settings and T44's crosstalk rounds
 (``tools/route_repair.tcl``). The SRAM gates are fed two levels up, the taps
 are closed with a BUFx2, the hold margin before routing is 5 ps and the setup
 margin 20 ps. T44's links meet the bound by +81.7 ps in the top alone and
-+63.9 ps flat, and its couplings-free hold by +11.1 ps flat. T44 is the top of
-release 1.3.
++63.9 ps flat, and its couplings-free hold by +11.1 ps flat.
+
+A release run from a clean checkout of commit b94b78c rebuilt L13 and T44
+exactly (the same DEFs), but the lane's sign-off failed two checks: the
+die-area goal (13,085 against 13,081 um2, see L14 in runs/L13.rst) and the
+record, whose figures the new layouts had moved (power 35.1 against 46.0 mW,
+cell area 4,577 against 4,799 um2). The run stopped there. T46 is T44's flow
+on lane L14, whose core keeps its frozen width: 7,491 buffers and 3,184 hold
+cells, 10,675 together, 16% under T30. Its links meet the crosstalk bound by
++78.4 ps in the top alone and +41.7 ps flat, and its couplings-free hold by
++12.5 ps flat. The flow's register spread is 41.4 ps at the slow corner and
+50.6 ps at the fast one.
 
 What was not settled
 --------------------
 
 The target of 8,880 buffers and hold cells at the top is missed by every run;
-the best that meets every held check is T44's 11,480, 10% under T30's 12,686.
+the best that meets every held check is T46's 10,675, 16% under T30's 12,686.
 The hold cells follow the couplings-free hold bound, as T36, T37 and the
 timing run of T34 show. Most buffers are link repeaters (about 2,400 on the
 lanes' links), the scan-enable tree (about 420 to 660) and setup repair. The

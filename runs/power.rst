@@ -159,6 +159,46 @@ registers ungated) and the clock tree (7.1 mW) are the largest. 58.1 mW of
 the block's SRAM clock power is spent in cycles with ``ce_in`` low, 10.3 mW
 in each lane and 17.1 mW in the top.
 
+Causes traced, and what release 1.3 changes
+-------------------------------------------
+
+Each population of the tables above was followed to its cause in the layouts
+and reports of L12 and T30, and in the runs L13 and T31 to T44 (runs/L13.rst,
+runs/T31.rst).
+
+* SRAM clock edges with ``ce_in`` low (58.1 mW). The macros' clocks are now
+  gated by their enables in the RTL. The gate of each memory is fed two tree
+  levels above the register leaves, so the memories are clocked about 35 ps
+  early and their inputs' 50 ps hold takes fewer hold cells (lane: 559 in L12,
+  670 with the gate as a leaf, 341 one level up).
+* Hold cells on scan inputs (lane 2,801, top 1,823). The location stitch
+  crossed from one clock leaf to another at most links, 5,525 of 6,931 in the
+  lane and 7,647 of 11,489 at the top, and each crossing took the skew between
+  two leaves. The chains are regrouped by clock leaf after the tree, which
+  leaves about 1,000 crossings in the lane and about 400 at the top.
+* Hold cells on the lane's link inputs (1,033 in each lane). The lane's input
+  budget of 0 ps asked for padding that the top's links, with 64 ps or more to
+  spare at the lanes' pins, did not need. The budget is now 30 ps.
+* The top's hold cells elsewhere. Padding before routing was lowered from 15
+  to 5 ps, but with 0 or -15 ps the repairs after routing put the cells back:
+  they keep 10 ps on the couplings-free bound, where a timing run with the
+  plain extraction saw more than 40 ps of hold slack through 3,759 of 4,188
+  hold cells. The 10 ps after routing stays, because flat timing read hold
+  4 to 8.6 ps worse than the levels alone. The 20 ps more on the main scan
+  inputs in the flow's constraints was not examined again.
+* The top's clock skew between its groups and the lanes' pins. Each tap's last
+  gap is closed with a smaller buffer, which brought the flow's register spread
+  from 41.1 to 30.1 ps at the slow corner.
+* Buffers. About 2,400 are repeaters on the lanes' links (3,329 links over
+  150 um), 420 to 660 buffer the scan enable, about 450 are the clock tree,
+  and the rest come from setup and slew repair. The crosstalk round after
+  routing had rebuffered hundreds of paths at once for slews at doubled
+  coupling (3,743 and 4,952 buffers in T31 and T40). It now adds no buffer.
+* Registers clocked with no new data. The top's registers are 98% ungated and
+  their clock pins draw 12.5 mW. Release 1.3 does not gate them.
+* SLVT cells that setup no longer needs. Release 1.3 does not swap them back;
+  the SLVT shares are in the table below.
+
 What was not checked
 --------------------
 

@@ -95,7 +95,7 @@ L13a lane   final, GDS      +26.9    0          +12.4    4         0      n/r   
                                                                                       chains by clock leaf; see L13.rst
 L13b lane   final, GDS      +27.6    0          +12.6    7         0      n/r        gate one level above the leaves
 L13c lane   final, GDS      +50.7    0          +12.1    0         0      n/r        L13b with 30 ps setup margins
-L13  lane   final, views    +48.1    0          +12.4    0         0      n/r        gate two levels up; release 1.3
+L13  lane   final, views    +48.1    0          +12.4    0         0      n/r        gate two levels up; one site too wide
 T31  top    final, GDS      +70.5    0          +12.9    2         0      n/r        on L13a; 14,181 buffers and hold cells;
                                                                                       see T31.rst
 T32  top    final, GDS      +35.9    0          +13.1    8         0      n/r        no placer resizing; 13,558
@@ -112,7 +112,9 @@ T41  top    final, GDS      n/r      0          n/r      15        0      n/r   
 T43  top    final, GDS      n/r      0          n/r      15        0      n/r        round extracted exactly; 11,480; one
                                                                                       link misses after the last repair
 T44  top    final, GDS      +56.1    0          +13.0    15        0      n/r        both rounds again at the end; 11,480;
-                                                                                      release 1.3
+                                                                                      first release run of 1.3 stopped
+L14  lane   final, views    +80.1    0          +8.9     0         0      n/r        L13 on the frozen outline; see L13.rst
+T46  top    final, GDS      +67.5    0          +12.5    3         0      n/r        T44 on L14; 10,675; see T31.rst
 ===  =====  ==============  =======  =========  =======  ========  =====  =========  ==============================================
 
 Bench and model runs
