@@ -4,18 +4,18 @@ eis_lane,bench_samples_per_kcycle,3581
 eis_lane,bench_tiles_fetched,654
 eis_lane,bench_window_end_ns,49460
 eis_lane,bench_window_start_ns,25452
-eis_lane,cell_area_um2,4799.01
+eis_lane,cell_area_um2,4637.64
 eis_lane,core_area_um2,12830.9
 eis_lane,die_area_um2,13080
 eis_lane,excepted_endpoints,8
 eis_lane,exceptions,3
-eis_lane,hold_slack_ns,0.012153
+eis_lane,hold_slack_ns,0.012666
 eis_lane,period_ns,1
-eis_lane,power_mw,46.0292
-eis_lane,setup_slack_ns,0.069868
-eis_lane,synth_cells,25739
-eis_lane,timed_endpoints,29184
-eis_lane,wire_length_um,210908
+eis_lane,power_mw,35.1209
+eis_lane,setup_slack_ns,0.091358
+eis_lane,synth_cells,25765
+eis_lane,timed_endpoints,29200
+eis_lane,wire_length_um,203697
 eis_lane_eco,bench_demand_misses,5
 eis_lane_eco,bench_samples_per_kcycle,3581
 eis_lane_eco,bench_tiles_fetched,654
@@ -38,19 +38,19 @@ grassquit_eis,bench_samples_per_kcycle,3581
 grassquit_eis,bench_tiles_fetched,654
 grassquit_eis,bench_window_end_ns,49460
 grassquit_eis,bench_window_start_ns,25452
-grassquit_eis,cell_area_um2,9081.24
+grassquit_eis,cell_area_um2,8856.69
 grassquit_eis,core_area_um2,90105.2
 grassquit_eis,die_area_um2,90998.5
 grassquit_eis,excepted_endpoints,1562
 grassquit_eis,exceptions,12
-grassquit_eis,hold_slack_ns,0.011249
+grassquit_eis,hold_slack_ns,0.007345
 grassquit_eis,max_delays_ns,11
 grassquit_eis,period_ns,1
-grassquit_eis,power_mw,246.492
-grassquit_eis,setup_slack_ns,0.084258
-grassquit_eis,synth_cells,51836
-grassquit_eis,timed_endpoints,50871
-grassquit_eis,wire_length_um,984727
+grassquit_eis,power_mw,185.524
+grassquit_eis,setup_slack_ns,0.076841
+grassquit_eis,synth_cells,52155
+grassquit_eis,timed_endpoints,50885
+grassquit_eis,wire_length_um,863967
 grassquit_eis_eco,bench_demand_misses,5
 grassquit_eis_eco,bench_samples_per_kcycle,3581
 grassquit_eis_eco,bench_tiles_fetched,654
