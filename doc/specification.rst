@@ -699,7 +699,7 @@ The RTL of release 1.0 was frozen at commit 3541e22. Release 1.1 changed the
 top's links between the walkers and the shared units, for the reasons of
 runs/T18.rst (see Walker links), and its RTL is frozen at commit 8abdfa7.
 Release 1.2 keeps that RTL and changes only the layouts, the flow and the
-benches. Release 1.3 changes it once, for the power breakdown of release 1.2
+benches. After release 1.2 the RTL changed once, for the power breakdown of release 1.2
 (runs/power.rst): each SRAM wrapper clocks its macro through a clock gate
 enabled by the macro's ``ce``, with ``scan_en`` as the gate's test enable.
 From a freeze on, an RTL change needs a reason from a report, a review
