@@ -21,18 +21,18 @@ eis_lane_eco,bench_samples_per_kcycle,3581
 eis_lane_eco,bench_tiles_fetched,654
 eis_lane_eco,bench_window_end_ns,49460
 eis_lane_eco,bench_window_start_ns,25452
-eis_lane_eco,cell_area_um2,4799.01
+eis_lane_eco,cell_area_um2,4637.64
 eis_lane_eco,core_area_um2,12830.9
 eis_lane_eco,die_area_um2,13080
 eis_lane_eco,excepted_endpoints,8
 eis_lane_eco,exceptions,3
-eis_lane_eco,hold_slack_ns,0.012437
+eis_lane_eco,hold_slack_ns,0.012823
 eis_lane_eco,period_ns,1
-eis_lane_eco,power_mw,46.0966
-eis_lane_eco,setup_slack_ns,0.063882
-eis_lane_eco,synth_cells,25739
-eis_lane_eco,timed_endpoints,29184
-eis_lane_eco,wire_length_um,210908
+eis_lane_eco,power_mw,35.1841
+eis_lane_eco,setup_slack_ns,0.08801
+eis_lane_eco,synth_cells,25765
+eis_lane_eco,timed_endpoints,29200
+eis_lane_eco,wire_length_um,203697
 grassquit_eis,bench_demand_misses,5
 grassquit_eis,bench_samples_per_kcycle,3581
 grassquit_eis,bench_tiles_fetched,654

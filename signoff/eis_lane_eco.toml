@@ -52,9 +52,11 @@ model = ["rtl/macros/fakeram7_256x256.sv"]
 
 # Link budgets from the top
 # Each link takes one cycle from a top register to a lane register, and 55% of it lies outside the lane.
+# Its input arrives at least 3% of the cycle after the lane's mean clock arrival: the top's links met
+# hold at the lanes' pins with 64 ps or more to spare (T30).
 [[timing.port]]
 name = "*"
-input_pct = [0, 55]
+input_pct = [3, 55]
 output_pct = [0, 55]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
