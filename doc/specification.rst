@@ -776,9 +776,12 @@ Clock structure
 The main clock enters at the middle of the south edge, into the corridor. The
 top's tree runs a trunk along the corridor to a tap at each lane's clock pin
 and at the top's register groups, and it is balanced to the lanes' insertion
-delay taken from their timing views. Each tap's last gap to that delay is
-closed with a smaller buffer than the rest, so that the taps end within about
-half a buffer step of each other. The ring clock enters on the north edge
+delay taken from their timing views. Each tap is delayed one buffer at a time
+(BUFx4 RVT, BUFx4 LVT or BUFx2 LVT, whichever brings it nearest) toward the
+latest tap. The register taps are judged at the slow and the fast corner at
+once, since delay buffers and trunk wire scale differently between them; the
+lanes' taps at the slow corner, where their links' setup binds. The sign-off
+clock skew of the top's registers is 42.4 ps (run T48). The ring clock enters on the north edge
 and feeds only the ring node. In shift mode both clocks run at 100 MHz from
 their own pins.
 
