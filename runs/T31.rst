@@ -1,5 +1,5 @@
-T31 to T46: buffers and hold cells at the top
-=============================================
+T31 to T48: buffers, hold cells and clock skew at the top
+=========================================================
 
 What was tried
 --------------
@@ -125,14 +125,90 @@ cells, 10,675 together, 16% under T30. Its links meet the crosstalk bound by
 +12.5 ps flat. The flow's register spread is 41.4 ps at the slow corner and
 50.6 ps at the fast one.
 
+T48 replaces T46: the same flow with the taps balanced at both corners (next
+section), 10,470 buffers and hold cells and a sign-off clock skew of 42.4 ps.
+
+T47 and T48: the taps balanced at both corners
+----------------------------------------------
+
+T46's sign-off clock skew was 60.0 ps (56.8 ps in T30), at the fast corner;
+at the slow one it was 45.5 ps. Its sign-off timing tables (func mode,
+``sink`` rows of each corner's ``sta.tsv``) put every register under one of the
+seven register taps, and the taps' mean arrivals follow their distance from
+the root of the register trunk:
+
+=============  ==============  ===========  ===========
+tap            trunk stages    SS mean ps   FF mean ps
+=============  ==============  ===========  ===========
+clock_tap_344  0 (root)        485.5        261.5
+clock_tap_434  1               496.9        275.8
+clock_tap_254  1               497.8        279.8
+clock_tap_524  2               511.9        295.5
+clock_tap_164  2               521.4        306.9
+clock_tap_74   3               507.1        308.1
+clock_tap_614  3               524.8        315.9
+=============  ==============  ===========  ===========
+
+Within a tap the registers spread 6 to 9 ps, so the skew is the spread between
+taps. The balance step (``flow/top/clock_balance.tcl``) timed the taps at the
+slow corner alone, on placement estimates, where they ended 19 ps apart
+(511.9 to 530.9 ps). The same estimate at the fast corner, read from T46's
+clock-tree database with a probe run, put them 35 ps apart (278.7 to
+313.7 ps), the root tap first. The taps near the root are balanced mostly by
+delay buffers and the far ones mostly by trunk wire, and a buffer's delay
+shrinks more from the slow corner to the fast one than a wire's: one BUFx4 RVT
+on a tap input added 33.3 ps slow and 17.2 ps fast (0.52), a BUFx4 LVT 24.5
+and 14.4 ps (0.59), a BUFx2 LVT 21.3 and 11.8 ps (0.55), and the first trunk
+stage west of the root, a BUFx16f LVT and 90 um of wire, 50.0 and 31.6 ps
+(0.63). Sign-off reads the routed trunk about 8 ps a stage slower again than
+the estimate. The route repair's ``repair_clock_tree`` saw a skew of 123.8 ps
+on the main clock in T46, lane pins included, and took its round back as
+worse.
+
+T47 times each tap at both corners (each corner's arrival read on its own,
+since with both loaded a pin's arrival property gives the slow one). Every
+tap takes, one at a time, the buffer among BUFx4 RVT, BUFx4 LVT and BUFx2 LVT
+that brings it nearest the latest tap of each corner, in the corner where it
+lies furthest, and stops when none brings it nearer. The register spread of
+the flow's clock report after the tree went from 24.4 ps slow and 38.1 ps fast
+(T46) to 32.9 and 19.3 ps, and the sign-off clock skew to 42.3 ps (35.8 ps SS,
+35.8 ps TT, 42.3 ps FF). But the lanes' taps, judged at both corners too,
+came up to 33 ps earlier at the slow corner than in T46 (lane 3: 498.1
+against 531.3 ps estimated), and the top's links
+into the lanes lost setup: the global-route repair began at -82.2 ps against
+-68.3 ps and was taken back whole (``The repair is taken back``), so the
+repairs after routing put in 393 buffers and 496 hold cells more. T47 ended
+with 8,593 buffers and 3,669 hold cells (12,262), and its flow report read
++3.3 ps of hold at the fast corner. Its whole sign-off passed (setup +74.7 ps,
+hold +8.4 ps, 185.58 mW) and ``make xtalk`` passed.
+
+T48 judges the lanes' taps at the slow corner alone, where their links' setup
+binds, against the latest tap there, and the register and gate taps at both
+corners against the latest register or gate tap of each corner. The register
+taps came out as in T47 and the lanes within 8.2 ps of the slow target. The
+global-route repair kept its result (1,146 buffers removed, 1,489 put in), and
+T48 ended with 7,327 buffers and 3,143 hold cells, 10,470 together, 205 fewer
+than T46. Its global route ended 2 tracks over, its detailed route with no
+violation. The flow's register spread is 34.8 ps slow and 36.6 ps fast (41.4
+and 50.6 ps in T46). Flat timing gives +52.1 ps setup and +12.5 ps hold, and
+``make xtalk`` passes with the links at +69.1 ps in the top alone and
++32.0 ps flat and the couplings-free hold at +12.2 ps flat.
+
+The whole sign-off of T48 (``signoff run signoff/grassquit_eis.toml --record``,
+without the release bars, on lane L14) passes: clock skew 42.4 ps (24.0 ps SS,
+32.6 ps TT, 42.4 ps FF, read from its ``sink`` rows), setup +62.5 ps, hold
++11.0 ps, 185.53 mW, static drop 0.96%, cell area 8,843.1 um2, no router
+violation. The skew target, below 56.8 ps, is met by 14.4 ps.
+
 What was not settled
 --------------------
 
 The target of 8,880 buffers and hold cells at the top is missed by every run;
-the best that meets every held check is T46's 10,675, 16% under T30's 12,686.
+the best that meets every held check is T48's 10,470, 17% under T30's 12,686.
 The hold cells follow the couplings-free hold bound, as T36, T37 and the
 timing run of T34 show. Most buffers are link repeaters (about 2,400 on the
 lanes' links), the scan-enable tree (about 420 to 660) and setup repair. The
 register spread fell in T35, but the sign-off clock skew did not (57.0 ps
-against 56.8 ps). The lane's rise in clock skew (L13) is not explained
-either.
+against 56.8 ps); the balance at both corners of T47 and T48 brought it to
+42.4 ps. The lane's rise in clock skew (L13) is not explained either; the
+lane's tree is the tree builder's, not this balance step.

@@ -115,6 +115,10 @@ T44  top    final, GDS      +56.1    0          +13.0    15        0      n/r   
                                                                                       first release run of 1.3 stopped
 L14  lane   final, views    +80.1    0          +8.9     0         0      n/r        L13 on the frozen outline; see L13.rst
 T46  top    final, GDS      +67.5    0          +12.5    3         0      n/r        T44 on L14; 10,675; see T31.rst
+T47  top    final, GDS      +67.9    0          +3.3     1         0      n/r        taps balanced at both corners; skew
+                                                                                      42.3 ps; 12,262; see T31.rst
+T48  top    final, GDS      +52.1    0          +12.5    2         0      n/r        T47 with lanes at the slow corner;
+                                                                                      10,470; see T31.rst
 ===  =====  ==============  =======  =========  =======  ========  =====  =========  ==============================================
 
 Bench and model runs

@@ -38,19 +38,19 @@ grassquit_eis,bench_samples_per_kcycle,3581
 grassquit_eis,bench_tiles_fetched,654
 grassquit_eis,bench_window_end_ns,49460
 grassquit_eis,bench_window_start_ns,25452
-grassquit_eis,cell_area_um2,8856.69
+grassquit_eis,cell_area_um2,8843.12
 grassquit_eis,core_area_um2,90105.2
 grassquit_eis,die_area_um2,90998.5
 grassquit_eis,excepted_endpoints,1562
 grassquit_eis,exceptions,12
-grassquit_eis,hold_slack_ns,0.007345
+grassquit_eis,hold_slack_ns,0.011047
 grassquit_eis,max_delays_ns,11
 grassquit_eis,period_ns,1
-grassquit_eis,power_mw,185.524
-grassquit_eis,setup_slack_ns,0.076841
+grassquit_eis,power_mw,185.533
+grassquit_eis,setup_slack_ns,0.062543
 grassquit_eis,synth_cells,52155
 grassquit_eis,timed_endpoints,50885
-grassquit_eis,wire_length_um,863967
+grassquit_eis,wire_length_um,864756
 grassquit_eis_eco,bench_demand_misses,5
 grassquit_eis_eco,bench_samples_per_kcycle,3581
 grassquit_eis_eco,bench_tiles_fetched,654
