@@ -199,30 +199,30 @@ runs/T31.rst).
 * SLVT cells that setup no longer needs. Release 1.3 does not swap them back;
   the SLVT shares are in the table below.
 
-After the changes: L14 and T46
-------------------------------
+After the changes: L14, T46 and T48
+-----------------------------------
 
 ``make power-breakdown`` on the sign-off runs of lane L14 and top T46 (whole
 runs without the release bars, from commit ae4402f) gives the groups below,
 in mW, against L12 and T30. Both levels reconcile with their sign-off totals
 (35.121 mW and 185.524 mW).
 
-===========================  =======  =======  =======  =======
-group                        L12      L14      T30      T46
-===========================  =======  =======  =======  =======
-clock tree                   2.267    1.779    7.081    7.174
-clock gates                  0.112    0.178    0.001    0.016
-register clock pins          3.012    2.951    12.493   12.466
-registers                    0.785    0.713    0.927    0.834
-combinational logic          0.988    0.929    1.080    1.056
-repair buffers               0.173    0.161    0.937    0.881
-hold delay cells             0.088    0.072    0.198    0.163
-corridor repeaters                             1.831    1.743
-SRAMs, Liberty part          22.604   12.337   19.829   2.708
-SRAMs, fixed part            16.000   16.000   18.000   18.000
-lanes                                          184.117  140.484
-total                        46.029   35.121   246.492  185.524
-===========================  =======  =======  =======  =======
+===========================  =======  =======  =======  =======  =======
+group                        L12      L14      T30      T46      T48
+===========================  =======  =======  =======  =======  =======
+clock tree                   2.267    1.779    7.081    7.174    7.185
+clock gates                  0.112    0.178    0.001    0.016    0.016
+register clock pins          3.012    2.951    12.493   12.466   12.489
+registers                    0.785    0.713    0.927    0.834    0.840
+combinational logic          0.988    0.929    1.080    1.056    1.052
+repair buffers               0.173    0.161    0.937    0.881    0.860
+hold delay cells             0.088    0.072    0.198    0.163    0.177
+corridor repeaters                             1.831    1.743    1.722
+SRAMs, Liberty part          22.604   12.337   19.829   2.708    2.710
+SRAMs, fixed part            16.000   16.000   18.000   18.000   18.000
+lanes                                          184.117  140.484  140.484
+total                        46.029   35.121   246.492  185.524  185.533
+===========================  =======  =======  =======  =======  =======
 
 The block draws 185.5 mW, 24.7% less than release 1.2, and each level less
 than before (the lane 23.7%, the top's own cells and SRAMs 45.0 mW against
@@ -233,6 +233,14 @@ cells, 9 clock gates, 5,135 repair buffers and inverters, 3,184 hold cells and
 101, 1,859 and 2,886 (L12: 497, 93, 1,783, 4,928). Leakage of the standard
 cells by threshold (R, L, SL) is 0.003, 0.004 and 0.020 mW in the lane and
 0.006, 0.011 and 0.070 mW at the top.
+
+T48, the top of release 1.3 (the same flow with the clock taps balanced at both
+corners, see runs/T31.rst), was broken down the same way from its whole
+sign-off run (commit 91d05f6, ``make power-breakdown``, both levels reconcile):
+185.533 mW, with 463 tree cells, 9 clock gates, 5,048 repair buffers and
+inverters, 3,143 hold cells and 4,315 corridor repeaters. Its SLVT cells leak
+0.076 mW, 0.04% of the block: a swap of the SLVT cells that setup no longer
+needs could save at most that much, and was not made.
 
 What was not checked
 --------------------
