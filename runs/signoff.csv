@@ -56,16 +56,16 @@ grassquit_eis_eco,bench_samples_per_kcycle,3581
 grassquit_eis_eco,bench_tiles_fetched,654
 grassquit_eis_eco,bench_window_end_ns,49460
 grassquit_eis_eco,bench_window_start_ns,25452
-grassquit_eis_eco,cell_area_um2,9081.24
+grassquit_eis_eco,cell_area_um2,8843.12
 grassquit_eis_eco,core_area_um2,90105.2
 grassquit_eis_eco,die_area_um2,90998.5
 grassquit_eis_eco,excepted_endpoints,1562
 grassquit_eis_eco,exceptions,12
-grassquit_eis_eco,hold_slack_ns,0.010749
+grassquit_eis_eco,hold_slack_ns,0.011853
 grassquit_eis_eco,max_delays_ns,11
 grassquit_eis_eco,period_ns,1
-grassquit_eis_eco,power_mw,247.128
-grassquit_eis_eco,setup_slack_ns,0.077291
-grassquit_eis_eco,synth_cells,51836
-grassquit_eis_eco,timed_endpoints,50871
-grassquit_eis_eco,wire_length_um,984727
+grassquit_eis_eco,power_mw,186.124
+grassquit_eis_eco,setup_slack_ns,0.057023
+grassquit_eis_eco,synth_cells,52155
+grassquit_eis_eco,timed_endpoints,50885
+grassquit_eis_eco,wire_length_um,864756
