@@ -11,11 +11,13 @@ step, and what the chip must provide and tie around it. The ports and
 registers are specified in the Grassquit-EIS interface description, and the
 design in the Grassquit-EIS specification.
 
-Each figure names the run that made it. Lane L12 and top T30 are the layouts
-of release 1.2, signed off from the RTL frozen at commit 8abdfa7, and their ECO
-configurations are built from them. Release 1.1 (lane L11, top T26, the same
-RTL) and release 1.0 (lane L10, top T19, RTL of commit 3541e22) are
-superseded. The runs are recorded in ``runs/``.
+Each figure names the run that made it. Lane L14 and top T48 are the layouts
+of release 1.3, signed off from the RTL of commit 0df3fd2 (release 1.1's RTL
+with each SRAM's clock gated by its enable), and their ECO configurations are
+built from them. Release 1.2 (lane L12, top T30, RTL frozen at commit
+8abdfa7), release 1.1 (lane L11, top T26, the same RTL) and release 1.0 (lane
+L10, top T19, RTL of commit 3541e22) are superseded. The runs are recorded in
+``runs/``.
 
 What you receive
 ----------------
@@ -107,20 +109,20 @@ only with the installed kit.
 ===============================  ========================  ========================
 figure                           frozen                    ECO
 ===============================  ========================  ========================
-layouts                          lane L12, top T30         ECO of L12 and of T30
+layouts                          lane L14, top T48         ECO of L14 and of T48
 sign-off verdict                 PASS at both levels       PASS at both levels
-setup slack, SS, func            lane +69.9 ps,            lane +63.9 ps,
-                                 top +84.3 ps              top +77.3 ps
-hold slack, FF, func             lane +12.2 ps,            lane +12.4 ps,
-                                 top +11.2 ps              top +10.7 ps
-static drop, worst rail          lane 0.85%, top 1.25%     lane 0.85%, top 1.25%
-power at the workload, TT        246.5 mW                  247.1 mW
+setup slack, SS, func            lane +91.4 ps,            lane +88.0 ps,
+                                 top +62.5 ps              top +57.0 ps
+hold slack, FF, func             lane +12.7 ps,            lane +12.8 ps,
+                                 top +11.0 ps              top +11.9 ps
+static drop, worst rail          lane 0.70%, top 0.96%     lane 0.71%, top 0.96%
+power at the workload, TT        185.5 mW                  186.1 mW
 cells that the update bans       none                      none
 cells changed by the ECO                                   none at either level
 ===============================  ========================  ========================
 
 The figures come from the whole sign-off of each configuration in the run of
-release 1.2 (``runs/release_1.2.rst``) and, for the changed cells, from
+release 1.3 (``runs/release_1.3.rst``) and, for the changed cells, from
 ``make check-eco``. The power is the top's, lanes included. Under the updated
 kit the frozen layouts already keep their timing, slews and capacitances, so
 the ECO configurations hold the frozen cells; they are signed off against the
@@ -188,9 +190,9 @@ north-south straps per net, each 1.6 um wide and running the die's height,
 with a VDD and VSS pair every 20 um. These straps are the block's supply pins.
 The block has no bumps of its own. The chip's power grid above M9 feeds the
 straps through via stacks, and the places where those stacks land on the
-straps are the block's feed points. The block draws 246.5 mW at the workload
-(run T30), about 350 mA on each net, and all of it enters through these
-points.
+straps are the block's feed points. The block draws 185.5 mW at the workload
+(run T48, release 1.3; 246.5 mW in release 1.2), about 265 mA on each net,
+and all of it enters through these points.
 
 The specification gives the block 3% of the supply per rail for static drop,
 1% to the lane and 2% to the top. The top's 2% covers the path from the feed
@@ -206,7 +208,9 @@ the routed top of run T17 with these feed points, at the workload's power of
 power to within 1%. T30 differs only in its M5 pairs (5.7 um apart, against
 5.4 um) and draws 246.5 mW; the table was not measured again on it, and with
 the sign-off plan of the last row it reads 1.25% and 1.19% against T26's
-1.24% and 1.18%. Each feed point is a 1.6 x 1.6 um landing on
+1.24% and 1.18%. T48, the top of release 1.3, has the same grid and draws
+185.5 mW; with the sign-off plan it reads 0.96% and 0.91%. The table was not
+measured again on it, so its rows overstate the drop of release 1.3. Each feed point is a 1.6 x 1.6 um landing on
 one strap, held at the ideal supply. The points of a plan stand in rows
 across the die, the same rows for both nets, centred on the die's height.
 
@@ -253,8 +257,9 @@ with three points over 6 um at each place. Fed so, the top's sign-off reads
 1.12% on VDD and 1.08% on VSS (runs T17 and T19), and the same analysis run again with
 these points gives the same figures, as the table's last row shows. On T26,
 the top of release 1.1, it reads 1.24% on VDD and 1.18% on VSS, and on T30,
-the top of release 1.2, 1.25% and 1.19%, with the worst node at lane 0's
-centre on VDD and lane 3's on VSS. That plan
+the top of release 1.2, 1.25% and 1.19%, and on T48, the top of release
+1.3, 0.96% and 0.91%, with the worst node at lane 0's centre on VDD and lane
+3's on VSS. That plan
 is denser than the minimum above. With ``--feed-pitch`` it writes one
 point every so many um along the straps, and with ``--strap-step 2`` only on
 every second strap of each net.
@@ -368,7 +373,7 @@ chains      level             clock         flops per chain
 ==========  ================  ============  ======================
 
 The chain lengths come from tracing the chains through the routed netlists of
-L12 and T30, as the scan shift does (the same lengths as in L11 and T26). ``make scan-shift-lane`` and ``make
+L14 and T48, as the scan shift does (the same lengths as in L12 and T30). ``make scan-shift-lane`` and ``make
 scan-shift-top`` shift a pattern through every chain of those levels. Each lane has 8 chains and the
 top 16 of its own.
 
@@ -446,11 +451,11 @@ but you should know them before you rely on the block.
 * The sign-off's timing has no crosstalk term. The project bounds it instead
   (``make xtalk``, ``runs/xtalk.rst``): setup at SS with every coupling
   capacitance counted twice, hold at FF with the couplings left out, on each
-  level and on the flat top. On L12 and T30 (the run of release 1.2; T29
-  gave the same figures) every hold path and every corridor link meets that
-  bound, with no setup miss elsewhere either. The
-  thinnest figures are +15.2 ps setup on the relay's fill data into lane 3
-  and +1.2 ps hold on ``rst_n`` into the reset synchronizer in shift mode.
+  level and on the flat top. On L14 and T48 (release 1.3) every hold path
+  and every corridor link meets that bound, with no setup miss elsewhere
+  either. The thinnest figures are +32.0 ps setup on lane 3's fetch tile
+  request into the top's fetch queue and +10.8 ps hold on ``rst_n`` into the
+  reset synchronizer in shift mode (release 1.2: +15.2 ps and +1.2 ps).
   The bound is pessimistic, since it takes every neighbour switching the
   worst way at the same moment on data and clock paths alike. It covers delay
   only: glitches on quiet nets are not analysed, so run your own
@@ -461,9 +466,9 @@ but you should know them before you rely on the block.
   corridor, or between a lane and the sample ports at the east end. The
   longest are the top's reset to lane 3's sample port, lane 3's status,
   lane 0's samples, lane 3's fetch credit, walk enable, band completion and
-  vertex data, with at least 179 ps of slack at factor 1 and 15 ps at the
-  crosstalk bound (runs T29 and T30, ``runs/links_T29.rst``,
-  ``runs/xtalk.rst``, ``runs/release_1.2.rst``). No
+  vertex data, with at least 129 ps of slack at factor 1 and 32 ps at the
+  crosstalk bound, flat (run T48, ``runs/release_1.3.rst``; the link groups
+  are listed in ``runs/links_T29.rst`` for release 1.2's T29). No
   handshake crosses the corridor twice in one cycle.
 * The segment stamp of a cache line counts modulo 4, so a line untouched for
   three segments reads as protected. This costs throughput only, never data.

@@ -704,8 +704,9 @@ benches. After release 1.2 the RTL changed once, for the power breakdown of rele
 enabled by the macro's ``ce``, with ``scan_en`` as the gate's test enable.
 From a freeze on, an RTL change needs a reason from a report, a review
 finding or a failing test, and the record of the run that follows names it.
-The freeze fixes the outline of each level that the lane's 52% starting
-utilization gives. ``scripts/outline.py`` computes it from the synthesized
+The gates add 26 cells to the lane's 25,739, and the lane keeps the outline
+that the freeze fixed (runs/L13.rst, L14). The freeze fixes the outline of
+each level that the lane's 52% starting utilization gives. ``scripts/outline.py`` computes it from the synthesized
 netlist.
 
 =====  ====================  ====================  ==============================
@@ -1052,7 +1053,10 @@ The sign-off's size check counts logic cells only, leaving buffers and ties
 aside. It reads 25,725 cells in the lane (runs L9 to L11) and 50,332 at the
 top in run T19 of release 1.0, 153,232 in all. In run T26 of release 1.1 the
 top reads 52,072, 154,972 in all, and in run T30 of release 1.2, synthesized
-on lane L12's view (51,836 cells), 51,700, 154,600 in all. The top's synthesis reads the lane's timing
+on lane L12's view (51,836 cells), 51,700, 154,600 in all. With the SRAM
+clock gates of release 1.3 (commit 0df3fd2) the lane synthesizes to 25,765
+cells and the top, on lane L14's view, to 52,155; the size check reads 25,751
+in the lane and 52,002 at the top in run T48, 155,006 in all. The top's synthesis reads the lane's timing
 view, so its count moves a little with the lane's layout: 50,511 cells for
 T19 on L10, against 50,426 for T17 on L9. The check allows 1.5 times the
 cell figure of the locked limits, which it reads as a planned size. Since

@@ -42,7 +42,7 @@ vertex reads and row state to the four links           131    over 300 um
 lane 2's walker to the lane's pins                     67     under 100 um
 tile requests of lanes 2 and 3 to the fetch queues     54     up to 540 um
 sample links of lanes 0 and 1 to the east end          36     over 300 um
-scan chains of the lanes to the top's scan ports       about 30
+scan chains of the lanes to the top's scan ports       ~30
 =====================================================  =====  ===========
 
 The fill bus, the links and the scan and sample wires cross every column from

@@ -76,7 +76,9 @@ T41  sizing, then no new buffers                 7,048    4,258       11,306    
 T42  sizing only, setup margin 40                8,169    3,390       11,559                        FAIL
 T43  T41, every net extracted exactly            7,286    4,194       11,480                        FAIL
 T44  T43, both rounds again after the last one   7,287    4,193       11,480    +56.1 ps  15        PASS
-T46  T44 on lane L14 (frozen outline)           7,491    3,184       10,675    +67.5 ps  3         PASS
+T46  T44 on lane L14 (frozen outline)            7,491    3,184       10,675    +67.5 ps  3         PASS
+T47  T46, taps balanced at both corners          8,593    3,669       12,262    +67.9 ps  1         PASS
+T48  T47, lanes at the slow corner               7,327    3,143       10,470    +52.1 ps  2         PASS
 ===  ==========================================  =======  ==========  ========  ========  ========  =========
 
 T30's crosstalk result is that of T29, from which it differs in one hold

@@ -98,14 +98,14 @@ corridor repeaters are 2214 buffers and 2364 inverters.
 Leakage by threshold
 --------------------
 
-=============  =========  =========
-threshold      lane mW    top mW
-=============  =========  =========
-RVT (``_R``)   0.0032     0.0059
-LVT (``_L``)   0.0044     0.0125
-SLVT (``_SL``) 0.0325     0.0982
-SRAMs          1.0312     0.9023
-=============  =========  =========
+==============  =========  =========
+threshold       lane mW    top mW
+==============  =========  =========
+RVT (``_R``)    0.0032     0.0059
+LVT (``_L``)    0.0044     0.0125
+SLVT (``_SL``)  0.0325     0.0982
+SRAMs           1.0312     0.9023
+==============  =========  =========
 
 Clock gates
 -----------
@@ -115,21 +115,21 @@ top 218 of 11,494 (1.9%). The enabled fraction is the static probability of
 the gate's ``ENA`` pin. Gates of one generate loop are listed together, and
 each of them gates the same number of registers.
 
-===================================================  =====  ===============  =========
-gates                                                count  enabled          registers
-===================================================  =====  ===============  =========
-lane ``u_cache.u_coord_input.g_body[*]``             7      0.0721           7 x 49
-lane ``u_cache.u_coord_input.u_head_gate``           1      0.4963           49
-lane ``u_cache.u_fill_write.u_hold_gate``            1      0.0522           138
-lane ``u_cache.u_fill_write.u_stage_gate``           1      0.0522           266
-lane ``u_cache.u_miss_queue.g_entry[*]``             16     0.0310           16 x 120
-lane ``u_cache.u_miss_queue.u_read_gate``            1      0.5005           86
-lane ``u_cache.u_miss_queue.u_result_gate``          1      0.5009           122
-lane ``u_cache.u_request_gate``                      1      0.0053           44
-lane ``u_cache.u_tag_store.g_line[*]``               32     0.0021 to 0.0023 32 x 20
-lane ``u_filter.u_coef_table.g_word[*]``             32     0.0021           32 x 32
-top ``u_control.u_register_file.g_frame[*]``         2      0.0000           2 x 109
-===================================================  =====  ===============  =========
+===================================================  =====  ================  =========
+gates                                                count  enabled           registers
+===================================================  =====  ================  =========
+lane ``u_cache.u_coord_input.g_body[*]``             7      0.0721            7 x 49
+lane ``u_cache.u_coord_input.u_head_gate``           1      0.4963            49
+lane ``u_cache.u_fill_write.u_hold_gate``            1      0.0522            138
+lane ``u_cache.u_fill_write.u_stage_gate``           1      0.0522            266
+lane ``u_cache.u_miss_queue.g_entry[*]``             16     0.0310            16 x 120
+lane ``u_cache.u_miss_queue.u_read_gate``            1      0.5005            86
+lane ``u_cache.u_miss_queue.u_result_gate``          1      0.5009            122
+lane ``u_cache.u_request_gate``                      1      0.0053            44
+lane ``u_cache.u_tag_store.g_line[*]``               32     0.0021 to 0.0023  32 x 20
+lane ``u_filter.u_coef_table.g_word[*]``             32     0.0021            32 x 32
+top ``u_control.u_register_file.g_frame[*]``         2      0.0000            2 x 109
+===================================================  =====  ================  =========
 
 SRAM accesses
 -------------
