@@ -68,27 +68,27 @@ Each trial ran from the floorplan to the end of the global route on T26's
 netlist and lane L11's views. Tracks over are after the first pass and at the
 stage's end; setup is after the clock tree.
 
-======  ===================================================  ============  ============  ==========================================
-trial   change                                               tracks over   setup, tree   result
-======  ===================================================  ============  ============  ==========================================
-T26     release 1.1                                          1,397 / 1,089 +45.0 ps
-t1      M5 VSS and VDD half a pitch apart, 5.7 um            2,070 / 1,411 +43.7 ps      twice as many columns lose tracks
-t2      M5 pairs at 5.7 um, each inside one cell             623 / 550     +49.7 ps      the grid's fix
-q       t2 at an 11.4 um pitch                               1,034 / 739   +60.0 ps      fewer pairs, same loss a pair
-t3      t2, walker cells padded by 2 sites a side            850 / 627     +67.8 ps      lane 1 worse, lane 2 better
-p4      t2, padded by 4 sites                                32 / 117      +39.6 ps      lane 0's walker in the own region (x 47)
-p6      t2, padded by 6 sites                                11 / 7        +30.8 ps      lane 0's walker from x 22, lane 1's over lane 0
-f4, f6  padding and a fence for each lane's section          no close      -418 ps       fences crowd the corridor
-g5, g6  padding and one fence over the corridor              no close      -401 ps       the same
-c5, c6  padding, own region closed to its first members      10,171 / 475  +41 to +51    the ports' buffers pushed east, west at 207%
-w4, w5  padding, own region closed to all other cells        no close      -169 ps       walkers drawn to the fence
-v4, v5  padding, own region closed to the cells a plain      758 / 744     +37.9 ps      walkers held under their lanes, wire +25%
-        placement puts there                                                             
-s0, s2  walker registers stretched over the lane's section   1,088 / 928   +57.7 ps      the logic stays packed, wire +13%
-h4, h5  padding, walker registers held after the fenced      no close      +40 to +50    the same
-        placement                                                                        
-k5, k6  padding, lane 0's walker registers held              no close      +44 to +56    lane 1's walker moves into the own region
-======  ===================================================  ============  ============  ==========================================
+======  ===================================================  =============  ============  ==========================================
+trial   change                                               tracks over    setup, tree   result
+======  ===================================================  =============  ============  ==========================================
+T26     release 1.1                                          1,397 / 1,089  +45.0 ps
+t1      M5 VSS and VDD half a pitch apart, 5.7 um            2,070 / 1,411  +43.7 ps      twice as many columns lose tracks
+t2      M5 pairs at 5.7 um, each inside one cell             623 / 550      +49.7 ps      the grid's fix
+q       t2 at an 11.4 um pitch                               1,034 / 739    +60.0 ps      fewer pairs, same loss a pair
+t3      t2, walker cells padded by 2 sites a side            850 / 627      +67.8 ps      lane 1 worse, lane 2 better
+p4      t2, padded by 4 sites                                32 / 117       +39.6 ps      lane 0's walker in the own region (x 47)
+p6      t2, padded by 6 sites                                11 / 7         +30.8 ps      lane 0's walker from x 22, lane 1's over lane 0
+f4, f6  padding and a fence for each lane's section          no close       -418 ps       fences crowd the corridor
+g5, g6  padding and one fence over the corridor              no close       -401 ps       the same
+c5, c6  padding, own region closed to its first members      10,171 / 475   +41 to +51    the ports' buffers pushed east, west at 207%
+w4, w5  padding, own region closed to all other cells        no close       -169 ps       walkers drawn to the fence
+v4, v5  padding, own region closed to the cells a plain      758 / 744      +37.9 ps      walkers held under their lanes, wire +25%
+        placement puts there                                                              
+s0, s2  walker registers stretched over the lane's section   1,088 / 928    +57.7 ps      the logic stays packed, wire +13%
+h4, h5  padding, walker registers held after the fenced      no close       +40 to +50    the same
+        placement                                                                         
+k5, k6  padding, lane 0's walker registers held              no close       +44 to +56    lane 1's walker moves into the own region
+======  ===================================================  =============  ============  ==========================================
 
 "No close" marks a stage that ended with over 2,000 tracks. Padding thins the
 walkers, and with 6 sites the corridor's density is even at 25 to 35% and the
@@ -169,19 +169,19 @@ the top has 208 more V6 via arrays on the lanes' M7 straps (at y = 33.6 and
 to 33.58 um. L10's abstract without its four M6 shapes below y = 11.7 um is
 identical to L11's, so each run below changes a single input:
 
-=====  ===========  ========  =========  ========  ==========  ========  ====================
-run    lane views   abstract  placement  walker 0  pins at x   overflow  detailed route
-                                         median x  195-210 um
-=====  ===========  ========  =========  ========  ==========  ========  ====================
-T21    L10          L10       +35.0 ps   186.8 um  7,925       626       80 left
-T21x   L10          L11       +41.7 ps   187.1 um  7,939       540       57 left, same places
-T23x   L11          L10       +26.3 ps   186.9 um  7,789       811       1,661 left when its
-                                                                         first pass ended at
-                                                                         iteration 8
-T23    L11          L11       +51.0 ps   178.4 um  6,870       1,380     none
-T23d   L11, density L11       +21.6 ps   178.8 um  6,956       601       none
-       0.605
-=====  ===========  ========  =========  ========  ==========  ========  ====================
+=====  ============  ========  =========  ========  ==========  ========  ====================
+run    lane views    abstract  placement  walker 0  pins at x   overflow  detailed route
+                                          median x  195-210 um
+=====  ============  ========  =========  ========  ==========  ========  ====================
+T21    L10           L10       +35.0 ps   186.8 um  7,925       626       80 left
+T21x   L10           L11       +41.7 ps   187.1 um  7,939       540       57 left, same places
+T23x   L11           L10       +26.3 ps   186.9 um  7,789       811       1,661 left when its
+                                                                          first pass ended at
+                                                                          iteration 8
+T23    L11           L11       +51.0 ps   178.4 um  6,870       1,380     none
+T23d   L11, density  L11       +21.6 ps   178.8 um  6,956       601       none
+       0.605 
+=====  ============  ========  =========  ========  ==========  ========  ====================
 
 The pins counted are the signal pins of the cells that are placed in the
 corridor between x = 195 and 210 um, where the pairs at 195.24, 200.64 and
