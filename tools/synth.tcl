@@ -46,6 +46,18 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 # Price leakage so that SLVT is taken only where a path needs it
 set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
 
+# Gate the clocks of registers that share an enable, at the levels that ask for it
+# A gate and its tap draw about as much as 15 register clock pins, so small sets are left on their multiplexers.
+# The gates' test enables come out tied low; the scan swap joins them to scan_en (flow/scan_swap.tcl).
+if {$::env(SYNTH_CLOCK_GATE_MIN_BITS) ne ""} {
+  set except {}
+  foreach pattern $::env(SYNTH_CLOCK_GATE_EXCEPT) {
+    lappend except $pattern
+  }
+  set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS) -max_bits 100000 -not_behind_gates \
+    {*}[expr {[llength $except] ? [list -except $except] : {}}]
+}
+
 # Build, keeping the inner stages that guide the equivalence check
 synthesize -effort $::env(SYNTH_EFFORT) -stages $::env(SYNTH_STAGES_DIR)
 

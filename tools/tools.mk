@@ -7,6 +7,17 @@ THREADS ?= 4
 GATESYN ?= gatesyn
 SYNTH_EFFORT ?= medium
 SYNTH_LEAK_PRICE ?= 0.04
+# Inferred clock gates: the fewest register bits behind one, by level (empty: none)
+SYNTH_CLOCK_GATE_MIN_BITS_eis_lane :=
+SYNTH_CLOCK_GATE_MIN_BITS_grassquit_eis := 32
+# Registers left ungated: those whose enables are on in 49 to 90% of the workload's cycles (power
+# breakdown of T49), where a gate saves little and its registers' short paths took hold cells, and the
+# ring node, on the 100 MHz ring clock, where gates saved a tenth as much and their trees spread that
+# clock's registers over 99.9 ps (T50).
+SYNTH_CLOCK_GATE_EXCEPT_eis_lane :=
+SYNTH_CLOCK_GATE_EXCEPT_grassquit_eis := u_datapath/g_lane*u_walker/coord_* u_datapath/g_lane*u_walker/clamp_* \
+  u_datapath/g_lane*u_walker/u_axis_?/position* u_control/u_mesh_evaluator/u_?_divider/remainder* \
+  u_control/u_mesh_evaluator/u_?_divider/shift* u_control/u_ring_node/*
 SYNTH_CMD = $(GATESYN) $(CURDIR)/tools/synth.tcl
 
 # Place and route, through the stock flow
