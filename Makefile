@@ -52,6 +52,7 @@ synthesize = mkdir -p $(2)/results $(2)/reports $(2)/logs $(2)/synth && \
   SYNTH_LIB_FILES='$(SLOW_LIBS)' SYNTH_MACRO_LIBS='$(4)' TECH_LEF=$(TECH_LEF) SYNTH_LEF_FILES='$(CELL_LEFS) $(5)' \
   DONT_USE_CELLS='$(SYNTH_DONT_USE)' SYNTH_BLACKBOXES='$(6)' SYNTH_RTL_FILES='$(3)' \
   SDC_FILE=$(CURDIR)/constraints/$(1).sdc SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+  SYNTH_CLOCK_GATE_MIN_BITS='$(SYNTH_CLOCK_GATE_MIN_BITS_$(1))' SYNTH_CLOCK_GATE_EXCEPT='$(SYNTH_CLOCK_GATE_EXCEPT_$(1))' \
   SYNTH_STAGES_DIR=$(2)/synth/stages $(SYNTH_CMD) > $(2)/logs/1_1_synth.log 2>&1 || { tail -20 $(2)/logs/1_1_synth.log; exit 1; }; \
   grep -h "FLOW-040" $(2)/logs/1_1_synth.log; \
   cp $(2)/results/1_2_yosys.v $(2)/synth/$(1).v

@@ -51,3 +51,30 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "Scan swap: $swapped flops swapped, $kept left out"
+
+# Join the test enable of each clock gate that synthesis tied low to scan_en
+# Else a gate whose enable is low in shift stops its registers, and with them the chain.
+set joined 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq "NULL" || $net eq $scan_en_net} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[$iterm getInst] getMaster]
+    }
+  }
+  if {$driver eq "" || ![string match TIELO* [$driver getName]]} {
+    utl::error FLW 911 "Clock gate [$inst getName] has a test enable that is neither scan_en nor tied low."
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_en_net
+  incr joined
+}
+puts "Scan swap: $joined clock gates' test enables joined to scan_en"

@@ -9,6 +9,10 @@ set dbu [$block getDbUnitsPerMicron]
 set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
 set trunk_master [$db findMaster BUFx16f_ASAP7_75t_L]
 set tap_master [$db findMaster BUFx12f_ASAP7_75t_L]
+# A clock gate's tap stands at its trunk node and drives the one wire to the gate
+# Standing at the gates, the taps of the synthesized gates hung up to 24 long wires on one node, whose
+# slow edge made the balance's delay buffers move those taps earlier, not later.
+set gate_tap_master [$db findMaster BUFx4_ASAP7_75t_L]
 set repeater_spacing 90.0
 
 # Find the clock port and the corridor under the lanes
@@ -103,8 +107,8 @@ foreach iterm $loads {
   } elseif {[string match ICG* $master]} {
     set tap_name clock_tap_gate_$gates
     incr gates
-    set feed [lindex [nearest_node $register_nodes $x] 1]
-    $iterm connect [clock_buffer $tap_name $tap_master $x $y $feed]
+    lassign [nearest_node $register_nodes $x] node_x feed
+    $iterm connect [clock_buffer $tap_name $gate_tap_master $node_x [expr {$corridor_top - 9.0}] $feed]
     lappend ::clock_taps [list $tap_name gate [$inst getName]]
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   } else {
@@ -152,5 +156,22 @@ puts "Clock trunk: removed $removed buffers that drive nothing"
 
 # Build trees of LVT buffers below the taps, behind the clock gates and on the ring clock
 lappend tree_nets [[[$block findBTerm ring_clk] getNet] getName]
+# and behind the clock gates on the ring clock, which take no tap: without a tree of its own, a gate
+# drove its 55 registers straight, at 71 ps of slew against the sign-off's 60.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL" || [lsearch -exact $tree_nets [$net getName]] >= 0} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[regexp {DFF|SDF} [[[$iterm getInst] getMaster] getName]]} {
+      lappend tree_nets [$net getName]
+      break
+    }
+  }
+}
 set ::env(CTS_ARGS) [list {*}$::env(CTS_SKEW_ARGS) -clk_nets $tree_nets -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}]
