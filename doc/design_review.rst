@@ -10,7 +10,12 @@ section Walker links), given only the requirements and the changed
 specification, which worked the cases below cycle by cycle through the RTL
 and in the top bench with added checks, and found no fault. Rows M1 to M8 are
 the mutants that survived the sign-off's mutant check of release 1.1, each
-with the bench check that now catches it or the reason why no check can. The
+with the bench check that now catches it or the reason why no check can. Rows
+G1 to G3 come from a review of the clock gates that synthesis infers at the
+top (the specification's sections Clocks, resets and modes and Clock
+structure), given only the requirements, the changed specification and the
+scripts. It found no fault in shift, capture, reset, gate enable timing, the
+ring clock or chains that cross gated and ungated registers. The
 lane's checks are runs of the lane bench, which the sign-off counts outside a
 release only; with the release bars it counts the top bench alone, which
 does not reach lane mutants 15, 19 and 98, so release 1.2's mutant check
@@ -369,4 +374,38 @@ protocol models that ``make model`` checks.
        non-empty queue is always valid, and failed on a planted write-pointer
        fault; the copy is not kept in the repository.
      - every lane run passes on the mutant
+     - passes
+   * - G1
+     - A gate's tap stands at its trunk node and drives the wire to the gate
+       with no buffer on it. A gate far from its node, such as one beside the
+       AXI registers at the west edge, could see 125 to 175 um of wire and a
+       slew over the sign-off's 60 ps clock limit.
+     - moderate
+     - No change. The slew of every clock pin is judged by the sign-off's
+       clocks check, which passes on the gated tops T50 and T51 (16 of 16
+       items). T49's only slew miss was behind the ring clock's gates, which
+       had no tree, and those gates are no longer inferred.
+     - whole top sign-off of T51, ``clocks``
+     - passes
+   * - G2
+     - The specification gave every gate on the main clock a balanced tap of
+       its own, which would take the SRAM gates off their early feed two
+       levels above the register leaves and lose the hold margin at the
+       macros.
+     - minor
+     - The text was wrong, not the flow: the SRAM gates are taken off the
+       tree before the trunk is laid (``flow/cts_setup.tcl``), so they get no
+       tap. The specification now says that the taps serve the register
+       gates alone.
+     - T51 clock trunk log: taps only for register gates; sign-off ``macros``
+     - passes
+   * - G3
+     - Synthesis ties each inferred gate's test enable low. After the scan
+       swap joins the pins to ``scan_en``, a tie cell could be left driving
+       nothing.
+     - minor
+     - No change. The inferred gates share one tie cell with other constant
+       inputs, and it keeps its other loads. The placed-top check counts
+       every driving cell with no load.
+     - ``make check-place-top`` (0 cells drive nothing on T50 and T51)
      - passes

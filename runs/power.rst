@@ -195,7 +195,8 @@ runs/T31.rst).
   routing had rebuffered hundreds of paths at once for slews at doubled
   coupling (3,743 and 4,952 buffers in T31 and T40). It now adds no buffer.
 * Registers clocked with no new data. The top's registers are 98% ungated and
-  their clock pins draw 12.5 mW. Release 1.3 does not gate them.
+  their clock pins draw 12.5 mW. Release 1.3 does not gate them; after it,
+  synthesis gates them (next section but one).
 * SLVT cells that setup no longer needs. Release 1.3 does not swap them back;
   the SLVT shares are in the table below.
 
@@ -241,6 +242,41 @@ sign-off run (commit 91d05f6, ``make power-breakdown``, both levels reconcile):
 inverters, 3,143 hold cells and 4,315 corridor repeaters. Its SLVT cells leak
 0.076 mW, 0.04% of the block: a swap of the SLVT cells that setup no longer
 needs could save at most that much, and was not made.
+
+Clock gates at the top: T51
+---------------------------
+
+After release 1.3, synthesis turns the enables of the top's register sets of
+32 bits or more into clock gates, except where the enable is on in 49% of
+the cycles or more and in the ring node (runs/T49.rst). ``make
+power-breakdown`` on T51's whole sign-off run (on lane L14) reconciles at
+179.543 mW:
+
+===========================  =======  =======
+group                        T48      T51
+===========================  =======  =======
+clock tree                   7.185    5.645
+clock gates                  0.016    0.046
+register clock pins          12.489   7.800
+registers                    0.840    0.942
+combinational logic          1.052    1.108
+repair buffers               0.860    0.803
+hold delay cells             0.177    0.300
+corridor repeaters           1.722    1.732
+SRAMs, Liberty part          2.710    2.682
+SRAMs, fixed part            18.000   18.000
+lanes                        140.484  140.484
+total                        185.533  179.543
+===========================  =======  =======
+
+4,511 of the top's 11,494 registers (39.2%) are behind 81 gates, 72 of them
+from synthesis. Most inferred gates are enabled in under 2% of the workload's
+cycles: the walkers' axis gates (0.0004 to 0.0154), the prefetchers'
+(0.0004), the register file's and the datapath's configuration registers
+(0.0000) and the mesh evaluator's (0.0004 to 0.0154). The fill engine's three
+are enabled in 23 to 35% of the cycles and its AXI read gate in 9%. The
+SLVT cells now leak 0.186 mW at the top, since the repair after the tree
+sped up the paths into the gates' enables (runs/T49.rst).
 
 What was not checked
 --------------------

@@ -120,6 +120,12 @@ T47   top    final, GDS      +67.9    0          +3.3     1         0      n/r  
 T48   top    final, GDS      +52.1    0          +12.5    2         0      n/r        T47 with lanes at the slow corner;
                                                                                        10,470; release 1.3 with L14 (rebuilt
                                                                                        exactly); see T31.rst
+T49   top    final, GDS      +46.1    0          +12.3    237       0      8,814      clock gates from synthesis on 6,232
+                                                                                       registers; 17,492; see T49.rst
+T50   top    final, GDS      +37.7    0          +12.2    179       0      8,810      gates enabled 49% or more left out;
+                                                                                       ring clock skew 99.9 ps; see T49.rst
+T51   top    final, GDS      +71.9    0          +12.8    131       0      8,932      ring node left ungated; 179.54 mW;
+                                                                                       16,004; SLVT 24.9%; see T49.rst
 ====  =====  ==============  =======  =========  =======  ========  =====  =========  ==============================================
 
 Bench and model runs
