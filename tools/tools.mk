@@ -8,8 +8,10 @@ GATESYN ?= gatesyn
 SYNTH_EFFORT ?= medium
 SYNTH_LEAK_PRICE ?= 0.04
 # Inferred clock gates: the fewest register bits behind one, by level (empty: none)
+# 32 at the top gives run T51, whose placed top fails the floorplan check; with it, set
+# CLOCK_GATE_TAPS_AT_NODES = 1 in flow/top/config.mk.
 SYNTH_CLOCK_GATE_MIN_BITS_eis_lane :=
-SYNTH_CLOCK_GATE_MIN_BITS_grassquit_eis := 32
+SYNTH_CLOCK_GATE_MIN_BITS_grassquit_eis :=
 # Registers left ungated: those whose enables are on in 49 to 90% of the workload's cycles (power
 # breakdown of T49), where a gate saves little and its registers' short paths took hold cells, and the
 # ring node, on the 100 MHz ring clock, where gates saved a tenth as much and their trees spread that
