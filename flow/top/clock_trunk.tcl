@@ -9,10 +9,11 @@ set dbu [$block getDbUnitsPerMicron]
 set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
 set trunk_master [$db findMaster BUFx16f_ASAP7_75t_L]
 set tap_master [$db findMaster BUFx12f_ASAP7_75t_L]
-# A clock gate's tap stands at its trunk node and drives the one wire to the gate
-# Standing at the gates, the taps of the synthesized gates hung up to 24 long wires on one node, whose
-# slow edge made the balance's delay buffers move those taps earlier, not later.
-set gate_tap_master [$db findMaster BUFx4_ASAP7_75t_L]
+# Stand a clock gate's tap at its trunk node where synthesis infers many gates
+# Standing at the gates, the taps of 104 inferred gates hung up to 24 long wires on one node, whose
+# slow edge made the balance's delay buffers move those taps earlier, not later (T49).
+set taps_at_nodes $::env(CLOCK_GATE_TAPS_AT_NODES)
+set gate_tap_master [$db findMaster [expr {$taps_at_nodes ? "BUFx4_ASAP7_75t_L" : "BUFx12f_ASAP7_75t_L"}]]
 set repeater_spacing 90.0
 
 # Find the clock port and the corridor under the lanes
@@ -108,7 +109,11 @@ foreach iterm $loads {
     set tap_name clock_tap_gate_$gates
     incr gates
     lassign [nearest_node $register_nodes $x] node_x feed
-    $iterm connect [clock_buffer $tap_name $gate_tap_master $node_x [expr {$corridor_top - 9.0}] $feed]
+    if {$taps_at_nodes} {
+      set x $node_x
+      set y [expr {$corridor_top - 9.0}]
+    }
+    $iterm connect [clock_buffer $tap_name $gate_tap_master $x $y $feed]
     lappend ::clock_taps [list $tap_name gate [$inst getName]]
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   } else {

@@ -75,6 +75,8 @@ export HOLD_SLACK_MARGIN = 5
 # to the lanes' insertion delay. The stock repair after the tree is skipped; the hook repairs
 # with the port budgets counted from the tree.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/top/clock_trunk.tcl
+# Clock gates' taps at their trunk nodes, for the many gates that synthesis infers (runs/T49.rst)
+export CLOCK_GATE_TAPS_AT_NODES = 0
 export CLOCK_BALANCE_TCL = $(PROJECT_ROOT)/flow/top/clock_balance.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/top/post_cts.tcl
 export PROJECT_SDC = $(PROJECT_ROOT)/constraints/grassquit_eis.sdc
