@@ -589,12 +589,13 @@ shift    1            1              scan shift at 100 MHz on both clocks
 Clock gates are ICG cells behind the ``eis_clock_gate`` wrapper, with the test
 enable driven by scan_en.
 
-At the top, synthesis also turns register enables into clock gates (ICG cells,
-``tools/synth.tcl``): each set of 32 or more register bits that share an
-enable on the main clock gets a gate in place of its enable multiplexers. The
-RTL is unchanged: its registers keep their enables as written, and the
-sign-off RTL and equivalence checks compare the gated netlist with that RTL.
-Left ungated are the registers behind a gate of the RTL, the walkers'
+Synthesis can also turn the top's register enables into clock gates (ICG
+cells, ``tools/synth.tcl``), which is switched off in this release because
+the placed top of its run T51 fails the floorplan check (runs/T49.rst). With
+it on, each set of 32 or more register bits that share an enable on the main
+clock gets a gate in place of its enable multiplexers. The RTL is unchanged:
+its registers keep their enables as written, and the sign-off RTL and
+equivalence checks compare the gated netlist with that RTL. Left ungated are the registers behind a gate of the RTL, the walkers'
 coordinate, clamp and axis position registers and the dividers' working
 registers, whose enables are on in 49 to 90% of the workload's cycles, and the
 ring node, on the 100 MHz ring clock (runs/T49.rst). Synthesis ties the
@@ -795,12 +796,12 @@ delay taken from their timing views. Each tap is delayed one buffer at a time
 latest tap. The register taps are judged at the slow and the fast corner at
 once, since delay buffers and trunk wire scale differently between them; the
 lanes' taps at the slow corner, where their links' setup binds. The sign-off
-clock skew of the top's registers is 42.4 ps (run T48), and 55.4 ps with the
-inferred clock gates (run T51). Each register clock gate on the
-main clock (the SRAMs' gates are fed as below) has a tap of its own, a BUFx4 LVT at its trunk node that drives the
-one wire to the gate, with a tree behind the gate; the gate taps are balanced
-with the register taps, so that the latest gated tree sets the target of all
-taps. The ring clock enters on the north edge
+clock skew of the top's registers is 42.4 ps (run T48). Each register clock
+gate on the main clock (the SRAMs' gates are fed as below) has a tap of its
+own, with a tree behind the gate, balanced with the register taps. The tap
+stands at the gate. With the gates that synthesis can infer, it stands at the
+gate's trunk node instead, a BUFx4 LVT that drives the one wire to the gate
+(``CLOCK_GATE_TAPS_AT_NODES``), and the skew was 55.4 ps (run T51). The ring clock enters on the north edge
 and feeds only the ring node. In shift mode both clocks run at 100 MHz from
 their own pins.
 
@@ -1075,9 +1076,9 @@ on lane L12's view (51,836 cells), 51,700, 154,600 in all. With the SRAM
 clock gates of release 1.3 (commit 0df3fd2) the lane synthesizes to 25,765
 cells and the top, on lane L14's view, to 52,155; the size check reads 25,751
 in the lane and 52,002 at the top in run T48, 155,006 in all. With the clock
-gates that synthesis infers after release 1.3, which take the place of the
-enable multiplexers, the top synthesizes to 46,827 cells and the size check
-reads 46,712 in run T51, 149,716 in all. The top's synthesis reads the lane's timing
+gates that synthesis can infer, which take the place of the enable
+multiplexers, the top synthesizes to 46,827 cells and the size check reads
+46,712 in run T51, 149,716 in all. The top's synthesis reads the lane's timing
 view, so its count moves a little with the lane's layout: 50,511 cells for
 T19 on L10, against 50,426 for T17 on L9. The check allows 1.5 times the
 cell figure of the locked limits, which it reads as a planned size. Since

@@ -98,8 +98,26 @@ no violation.
 
 Its whole sign-off passes 28 checks (``signoff run
 signoff/grassquit_eis.toml --record``, lane L14, whose own sign-off was run
-again on the same layout first). The kit-update ECO changes no cell at
-either level.
+again on the same layout first). Its recorded figures are not kept in
+``runs/signoff.csv``, which holds T48's, since the repository builds T48
+(see the last section). The kit-update ECO (``make eco``) changes no
+cell at either level, and both ECO configurations' whole sign-offs pass
+(lane ECO: setup +88.0 ps, hold +12.8 ps, 35.18 mW; top ECO: setup +72.5 ps,
+hold +12.8 ps, 180.12 mW).
+
+T51's placed top fails the project's floorplan check (``make check-floorplan``,
+62 items, seen in a CI run of the branch):
+
+.. code-block:: text
+
+   FAIL: u_datapath.u_fill_engine: 5684 cells west of lane 0 (x 135.0); not so: 1,
+         such as ['u_datapath.u_fill_engine.fill_row[1]$_DFFE_PP_']
+
+The register stood at x 129.4 um after detailed placement and at 139.9 um
+after the placement repair (``3_6_place_repair_timing.odb``), whose
+legalization moved it out of the own region. The anchor hook holds the
+shared units' registers only through global placement. T49 and T50 were not
+checked for it.
 
 =============================  ================  ================  ================
 figure                         T48               T49               T51
@@ -149,7 +167,13 @@ repeats.
 What was not done
 -----------------
 
-No release was made of T51: release 1.3 stays commit 385dd97, with T48. The
+The clock gates are switched off in the repository
+(``SYNTH_CLOCK_GATE_MIN_BITS_grassquit_eis`` empty in ``tools/tools.mk``,
+``CLOCK_GATE_TAPS_AT_NODES`` 0 in ``flow/top/config.mk``), which rebuilds
+T48 exactly (the synthesized netlist was compared byte for byte). Before they
+can be switched on, the shared units' registers need to be held in the own
+region through the placement repair, and the SLVT share needs room. No
+release was made of T51: release 1.3 stays commit 385dd97, with T48. The
 top's equivalence with the project's checker was not run (it gave no answer
 at this size before); the sign-off's equivalence and RTL checks pass. The
 SLVT cells on enable paths were not traced path by path, and the gates'

@@ -195,8 +195,9 @@ runs/T31.rst).
   routing had rebuffered hundreds of paths at once for slews at doubled
   coupling (3,743 and 4,952 buffers in T31 and T40). It now adds no buffer.
 * Registers clocked with no new data. The top's registers are 98% ungated and
-  their clock pins draw 12.5 mW. Release 1.3 does not gate them; after it,
-  synthesis gates them (next section but one).
+  their clock pins draw 12.5 mW. Release 1.3 does not gate them. Gates
+  inferred by synthesis were tried after it (next section but one) and are
+  switched off.
 * SLVT cells that setup no longer needs. Release 1.3 does not swap them back;
   the SLVT shares are in the table below.
 
@@ -246,9 +247,11 @@ needs could save at most that much, and was not made.
 Clock gates at the top: T51
 ---------------------------
 
-After release 1.3, synthesis turns the enables of the top's register sets of
-32 bits or more into clock gates, except where the enable is on in 49% of
-the cycles or more and in the ring node (runs/T49.rst). ``make
+In run T51, after release 1.3, synthesis turns the enables of the top's
+register sets of 32 bits or more into clock gates, except where the enable is
+on in 49% of the cycles or more and in the ring node (runs/T49.rst). The
+setting is off in the repository, since T51's placed top fails the floorplan
+check. ``make
 power-breakdown`` on T51's whole sign-off run (on lane L14) reconciles at
 179.543 mW:
 
