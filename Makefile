@@ -155,12 +155,12 @@ floorplan-top: $(TOP)/results/2_floorplan.odb
 
 $(TOP)/stamps/place: FORCE
 	@scripts/stamp.sh $@ flow/top/config.mk flow/top/pins.tcl flow/top/place_anchors.tcl flow/top/place_release.tcl \
-	  flow/scan_stitch.tcl flow/dont_use.tcl flow/write_def.tcl
+	  flow/top/place_hold.tcl flow/scan_stitch.tcl flow/dont_use.tcl flow/write_def.tcl
 
 $(TOP)/results/3_place.def: $(TOP)/results/2_floorplan.odb $(TOP)/stamps/place
 	@echo "place-top: global placement, pins, scan stitch, repair and detailed placement"
 	@$(call orfs,top,$(TOP),do-place do-3_6_place_repair_timing,make_place)
-	@grep -h "^Scan chain\|^Scan stitch\|FLW-0923" $(TOP)/logs/3_*.log
+	@grep -h "^Scan chain\|^Scan stitch\|FLW-0923\|^Place hold" $(TOP)/logs/3_*.log
 	@grep -A2 "report_worst_slack" $(TOP)/reports/3_place_repair_timing.rpt | grep "worst slack"
 	@cp $(TOP)/results/3_6_place_repair_timing.odb $(TOP)/results/3_place.odb
 	@DESIGN_ODB=$(TOP)/results/3_place.odb DEF_FILE=$@ $(LAYOUT_CMD) flow/write_def.tcl \

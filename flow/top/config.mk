@@ -58,6 +58,7 @@ export SCAN_CHAIN_FIRST = 32
 
 # Repair
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/dont_use.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/top/place_hold.tcl
 export TNS_END_PERCENT = 100
 # Aim past the clock before routing: the routed wires cost the long links across the corridor more
 # than the estimates do. The crosstalk round after routing repairs the links with their couplings
