@@ -119,6 +119,13 @@ legalization moved it out of the own region. The anchor hook holds the
 shared units' registers only through global placement. T49 and T50 were not
 checked for it.
 
+A hook after the placement repair (``flow/top/place_hold.tcl``) now moves
+any shared-unit register that ends east of 1 um short of lane 0 back to 4 um
+short of it, and legalizes again only if one moved. With the gates on, it
+moved 4 registers and the placed top passes all 62 floorplan items (``make
+place-top check-floorplan``, run T52, placement only); with them off it moves
+none, and the placed top equals T48's byte for byte.
+
 =============================  ================  ================  ================
 figure                         T48               T49               T51
 =============================  ================  ================  ================
@@ -171,8 +178,8 @@ The clock gates are switched off in the repository
 (``SYNTH_CLOCK_GATE_MIN_BITS_grassquit_eis`` empty in ``tools/tools.mk``,
 ``CLOCK_GATE_TAPS_AT_NODES`` 0 in ``flow/top/config.mk``), which rebuilds
 T48 exactly (the synthesized netlist was compared byte for byte). Before they
-can be switched on, the shared units' registers need to be held in the own
-region through the placement repair, and the SLVT share needs room. No
+can be switched on, a whole layout and sign-off with the placement hold (T52
+stopped after placement) has to be made, and the SLVT share needs room. No
 release was made of T51: release 1.3 stays commit 385dd97, with T48. The
 top's equivalence with the project's checker was not run (it gave no answer
 at this size before); the sign-off's equivalence and RTL checks pass. The

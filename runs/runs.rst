@@ -126,6 +126,9 @@ T50   top    final, GDS      +37.7    0          +12.2    179       0      8,810
                                                                                        ring clock skew 99.9 ps; see T49.rst
 T51   top    final, GDS      +71.9    0          +12.8    131       0      8,932      ring node left ungated; 179.54 mW;
                                                                                        16,004; SLVT 24.9%; see T49.rst
+T52   top    placement       +38.0    n/r        n/r      n/a       n/a    n/r        T51 with shared registers held west
+                                                                                       after the repair; floorplan check
+                                                                                       passes; see T49.rst
 ====  =====  ==============  =======  =========  =======  ========  =====  =========  ==============================================
 
 Bench and model runs
