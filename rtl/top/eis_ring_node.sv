@@ -22,6 +22,7 @@ module eis_ring_node
   localparam logic [1:0] KIND_ERROR = 2'd3;
   localparam logic [31:0] STATUS_BUSY = 32'd1;
   localparam logic [31:0] STATUS_RESET = 32'd2;
+  localparam int COUNT_BITS = $clog2(RING_QUEUE_DEPTH) + 1;
 
   logic        acknowledge_seen;
   logic        main_running;
@@ -45,6 +46,9 @@ module eis_ring_node
   logic        request_pop;
   logic        response_push;
   logic [54:0] response_entry;
+  logic [COUNT_BITS-1:0] request_count;
+  logic [COUNT_BITS-1:0] stale_count;
+  logic        stale;
 
   // Synchronize the main domain's acknowledge and reset
   // Both start high so that after a ring reset no stale acknowledge is taken and no request is refused.
@@ -85,8 +89,24 @@ module eis_ring_node
     .pop      (request_pop),
     .head     (request_head),
     .empty    (request_empty),
-    .full     (request_full)
+    .full     (request_full),
+    .count    (request_count)
   );
+
+  // Count the queued requests that the main reset has cut off
+  // They are answered RESET even when the reset ends before the ring lets their answers out,
+  // because the main side must not perform them after the reset.
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      stale_count <= '0;
+    end else if (!main_running) begin
+      stale_count <= request_count - COUNT_BITS'(flush);
+    end else if (flush) begin
+      stale_count <= stale_count - 1'b1;
+    end
+  end
+
+  assign stale = !main_running || stale_count != '0;
 
   // Drive the ring
   always_ff @(posedge ring_clk) begin
@@ -106,11 +126,13 @@ module eis_ring_node
   end
 
   // Step the handshake
+  // A handshake starts only with a place in the response queue, which nothing else fills
+  // while it runs, so the request can always fall at once on a main reset.
   assign idle = !request && !acknowledge_seen;
-  assign start = idle && !request_empty && main_running;
-  assign flush = idle && !request_empty && !main_running && !response_full;
-  assign abandon = request && !main_running && !response_full;
-  assign finish = request && main_running && acknowledge_seen && !response_full;
+  assign start = idle && !request_empty && !stale && !response_full;
+  assign flush = idle && !request_empty && stale && !response_full;
+  assign abandon = request && !main_running;
+  assign finish = request && main_running && acknowledge_seen;
   assign request_pop = start || flush;
 
   always_ff @(posedge ring_clk) begin
@@ -156,7 +178,8 @@ module eis_ring_node
     .pop      (send_response),
     .head     (response_head),
     .empty    (response_empty),
-    .full     (response_full)
+    .full     (response_full),
+    .count    ()
   );
 
 endmodule

@@ -11,7 +11,8 @@ module eis_ring_queue #(
   input  logic             pop,
   output logic [WIDTH-1:0] head,
   output logic             empty,
-  output logic             full
+  output logic             full,
+  output logic [$clog2(DEPTH):0] count
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
@@ -19,7 +20,6 @@ module eis_ring_queue #(
   logic [DEPTH-1:0][WIDTH-1:0] entries;
   logic [POINTER_BITS-1:0]     write_pointer;
   logic [POINTER_BITS-1:0]     read_pointer;
-  logic [POINTER_BITS:0]       count;
 
   // Store entries
   always_ff @(posedge clk) begin
