@@ -30,6 +30,7 @@
   "rtl/top/eis_fill_engine.sv",
   "rtl/top/eis_fill_relay.sv",
   "rtl/top/eis_keyframe_store.sv",
+  "rtl/top/eis_lane_frames.sv",
   "rtl/top/eis_lane_walker.sv",
   "rtl/top/eis_mesh_evaluator.sv",
   "rtl/top/eis_prefetcher.sv",

@@ -43,7 +43,8 @@ module eis_control
   input  logic                                           count_axi_drop,
   input  logic                                           count_demand,
   input  logic                                           count_fetch,
-  input  logic [LANES-1:0]                               lane_busy
+  input  logic [LANES-1:0]                               lane_busy,
+  input  logic [1:0]                                     frame_drained
 );
 
   localparam int ROW_SLOT_BITS = $clog2(VERTEX_ROW_SLOTS);
@@ -254,6 +255,7 @@ module eis_control
     .keyframe_last_sequence(keyframe_last_sequence),
     .keyframe_last_written (keyframe_last_written),
     .lead                  (lead),
+    .frame_drained         (frame_drained),
     .row_valid             (row_valid),
     .row_index             (row_index),
     .row_sequence          (row_sequence),

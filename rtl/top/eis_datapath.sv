@@ -88,7 +88,8 @@ module eis_datapath
   input  logic [LANES-1:0]                      lane_sample_valid,
   input  logic [LANES-1:0][15:0]                lane_sample_data,
   input  logic [LANES-1:0]                      lane_sample_last,
-  output logic [LANES-1:0]                      lane_sample_credit
+  output logic [LANES-1:0]                      lane_sample_credit,
+  output logic [1:0]                            frame_drained
 );
 
   logic [2*LANES-1:0]                vertex_request;
@@ -124,6 +125,12 @@ module eis_datapath
   logic [LANES-1:0]                  request_frame;
   logic [LANES-1:0][LINE_BITS-1:0]   request_line;
   logic [LANES-1:0]                  request_pop;
+  logic [LANES-1:0][1:0]             lane_holds;
+  logic [LANES-1:0][1:0]             queue_holds;
+  logic [1:0]                        fill_holds;
+  logic [LANES-1:0][1:0]             lane_holds_seen;
+  logic [LANES-1:0][1:0]             queue_holds_seen;
+  logic [1:0]                        fill_holds_seen;
 
   // Share the vertex-row read port, walker 2L and prefetcher 2L+1
   eis_vertex_arbiter #(
@@ -283,7 +290,8 @@ module eis_datapath
       .head_plane  (request_plane[lane]),
       .head_frame  (request_frame[lane]),
       .head_line   (request_line[lane]),
-      .pop         (request_pop[lane])
+      .pop         (request_pop[lane]),
+      .holds       (queue_holds[lane])
     );
 
     eis_sample_port u_sample_port (
@@ -298,6 +306,21 @@ module eis_datapath
       .sample_last (sample_last[lane]),
       .sample_ready(sample_ready[lane]),
       .busy        (port_busy[lane])
+    );
+
+    eis_lane_frames u_lane_frames (
+      .clk            (clk),
+      .rst_n          (rst_top_n),
+      .coord_valid    (coord_valid[lane]),
+      .coord_frame    (coord_frame[lane]),
+      .coord_last     (coord_last[lane]),
+      .coord_frame_end(coord_frame_end[lane]),
+      .hint_valid     (hint_valid[lane]),
+      .hint_frame     (hint_frame[lane]),
+      .hint_credit    (hint_credit[lane]),
+      .sample_valid   (lane_sample_valid[lane]),
+      .sample_last    (lane_sample_last[lane]),
+      .holds          (lane_holds[lane])
     );
 
     // Register the coefficient writes next to each lane link
@@ -371,7 +394,32 @@ module eis_datapath
     .count_fetch      (count_fetch),
     .count_demand     (count_demand),
     .count_axi_err    (count_axi_err),
-    .count_axi_drop   (count_axi_drop)
+    .count_axi_drop   (count_axi_drop),
+    .holds            (fill_holds)
   );
+
+  // Free a frame's last keyframe slots only once nothing of the frame is left
+  // Every source passes one register stage, so a request or hint that moves from one holder
+  // to the next in a cycle leaves no gap.
+  always_ff @(posedge clk) begin
+    if (!rst_top_n) begin
+      lane_holds_seen <= '0;
+      queue_holds_seen <= '0;
+      fill_holds_seen <= '0;
+      frame_drained <= '1;
+    end else begin
+      lane_holds_seen <= lane_holds;
+      queue_holds_seen <= queue_holds;
+      fill_holds_seen <= fill_holds;
+      for (int p = 0; p < 2; p++) begin
+        logic held;
+        held = fill_holds_seen[p];
+        for (int lane = 0; lane < LANES; lane++) begin
+          held = held || lane_holds_seen[lane][p] || queue_holds_seen[lane][p];
+        end
+        frame_drained[p] <= !held;
+      end
+    end
+  end
 
 endmodule

@@ -20,7 +20,8 @@ module eis_fetch_queue
   output logic                   head_plane,
   output logic                   head_frame,
   output logic [LINE_BITS-1:0]   head_line,
-  input  logic                   pop
+  input  logic                   pop,
+  output logic [1:0]             holds
 );
 
   localparam int POINTER_BITS = $clog2(FETCH_CREDITS);
@@ -32,6 +33,7 @@ module eis_fetch_queue
   logic [POINTER_BITS-1:0]                    read_pointer;
   logic [POINTER_BITS-1:0]                    write_pointer;
   logic [POINTER_BITS:0]                      count;
+  logic [1:0][POINTER_BITS:0]                 frame_count;
 
   // Capture the request at the lane link
   always_ff @(posedge clk) begin
@@ -71,6 +73,20 @@ module eis_fetch_queue
     if (capture_valid) begin
       entries[write_pointer] <= capture;
     end
+  end
+
+  // Count the requests of each frame parity from the link to the fill engine
+  for (genvar p = 0; p < 2; p++) begin : g_parity
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        frame_count[p] <= '0;
+      end else begin
+        frame_count[p] <= frame_count[p] + (POINTER_BITS + 1)'(fetch_valid && fetch_frame == 1'(p))
+                          - (POINTER_BITS + 1)'(pop && head_frame == 1'(p));
+      end
+    end
+
+    assign holds[p] = frame_count[p] != '0;
   end
 
   assign head_valid = count != '0;

@@ -40,7 +40,8 @@ module eis_fill_engine
   output logic                                  count_fetch,
   output logic                                  count_demand,
   output logic                                  count_axi_err,
-  output logic                                  count_axi_drop
+  output logic                                  count_axi_drop,
+  output logic [1:0]                            holds
 );
 
   localparam int SLOTS = STAGING_SLOTS;
@@ -314,6 +315,22 @@ module eis_fill_engine
         end
       end
     end
+  end
+
+  // Count the tiles of each frame parity from the slot's allocation to its last row on the bus
+  logic [1:0][4:0] frame_tiles;
+
+  for (genvar p = 0; p < 2; p++) begin : g_parity
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        frame_tiles[p] <= '0;
+      end else begin
+        frame_tiles[p] <= frame_tiles[p] + 5'(allocate && request_frame[grant_lane] == 1'(p))
+                          - 5'(deliver && deliver_row == 4'd15 && slot_frame[head_slot] == 1'(p));
+      end
+    end
+
+    assign holds[p] = frame_tiles[p] != '0;
   end
 
   // Stage out-of-order beats at {slot, row}

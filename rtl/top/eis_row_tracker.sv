@@ -17,6 +17,7 @@ module eis_row_tracker
   input  logic [8:0]                                    keyframe_last_sequence,
   input  logic                                          keyframe_last_written,
   input  logic [3:0]                                    lead,
+  input  logic [1:0]                                    frame_drained,
   output logic [VERTEX_ROW_SLOTS-1:0]                   row_valid,
   output logic [VERTEX_ROW_SLOTS-1:0][7:0]              row_index,
   output logic [VERTEX_ROW_SLOTS-1:0][8:0]              row_sequence,
@@ -39,21 +40,26 @@ module eis_row_tracker
   logic [VERTEX_ROW_SLOTS-1:0]            band_ready;
   logic [VERTEX_ROW_SLOTS-1:0]            next_row_follows;
 
-  // Pick one finished band a cycle
+  // Retire the bands in order, the oldest first
+  // A frame's last band also frees the frame's last keyframe, which tells firmware that copy p
+  // and its buffer are free, so it waits until no lane, queue or fill slot holds the frame.
   always_comb begin
-    retire = 1'b0;
-    retire_slot = '0;
-    for (int s = VERTEX_ROW_SLOTS - 1; s >= 0; s--) begin
+    for (int s = 0; s < VERTEX_ROW_SLOTS; s++) begin
       all_done[s] = &lane_done[s];
-      if (all_done[s]) begin
-        retire = 1'b1;
-        retire_slot = SLOT_BITS'(s);
-      end
     end
   end
 
   assign retire_next = retire_slot + 1'b1;
   assign retire_both = row_last[retire_next];
+  assign retire = all_done[retire_slot] && (!retire_both || frame_drained[row_frame[retire_slot]]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retire_slot <= '0;
+    end else if (retire) begin
+      retire_slot <= retire_both ? retire_slot + SLOT_BITS'(2) : retire_next;
+    end
+  end
 
   // Record band completions
   always_ff @(posedge clk) begin

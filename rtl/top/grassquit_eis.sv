@@ -117,6 +117,7 @@ module grassquit_eis
   logic [LANES-1:0][15:0]              lane_sample_data;
   logic [LANES-1:0]                    lane_sample_last;
   logic [LANES-1:0]                    lane_sample_credit;
+  logic [1:0]                          frame_drained;
 
   // Ring node, registers, keyframes and mesh evaluator
   eis_control u_control (
@@ -163,7 +164,8 @@ module grassquit_eis
     .count_axi_drop   (count_axi_drop),
     .count_demand     (count_demand),
     .count_fetch      (count_fetch),
-    .lane_busy        (lane_busy)
+    .lane_busy        (lane_busy),
+    .frame_drained    (frame_drained)
   );
 
   // Interpolators, prefetchers, fill engine and port stages
@@ -253,7 +255,8 @@ module grassquit_eis
     .lane_sample_valid (lane_sample_valid),
     .lane_sample_data  (lane_sample_data),
     .lane_sample_last  (lane_sample_last),
-    .lane_sample_credit(lane_sample_credit)
+    .lane_sample_credit(lane_sample_credit),
+    .frame_drained     (frame_drained)
   );
 
   // Four identical lanes
