@@ -78,7 +78,7 @@ multiples of 32, so every read is aligned to its size.
   takes a beat's row from the order of its slot's beats.
 * RLAST is ignored. A beat with RRESP other than OKAY is used as data and
   counted in AXI_ERR_COUNT. A beat whose ID has no read outstanding is dropped
-  and counted in AXI_DROP_COUNT.
+  and counted in AXI_DROP_COUNT only, whatever its RRESP.
 * RREADY is low only while the block is in reset or while its skid register
   is full.
 
@@ -151,13 +151,16 @@ condition when the request arrives               response
 request queue has room, main domain running      queued and performed in
                                                  arrival order, then OK (or
                                                  error 3)
-request queue full (8 requests waiting)          error BUSY, in its own slot
+request queue full (8 requests waiting, not      error BUSY, in its own slot
+counting the request in its handshake or the
+answers that wait for an empty slot)
 main domain seen in reset                        error RESET, in its own slot
 ===============================================  ==============================
 
 Requests that were queued, or whose handshake was in progress, when the node
 sees the main domain enter reset are answered with RESET through the response
-queue. A write answered with RESET may or may not have taken effect. You can
+queue, also when the reset has ended before the ring lets their answers out.
+None of them is performed after the reset. A write answered with RESET may or may not have taken effect. You can
 retry a request that got BUSY or RESET at once. Back-to-back requests are
 never lost, because each one is either queued or answered in its own slot.
 
@@ -198,15 +201,23 @@ frame parity p.
   3. A write to an RO register is ignored and gets OK. A read of a WO register
   gets OK with data 0.
 * Unused bits read as 0 and are ignored on writes.
-* STATUS lane bit L is high while lane L has a band in progress. The evaluator
-  bit is high while a vertex row is being evaluated.
+* STATUS lane bit L is high from the cycle in which lane L opens a band while
+  the walker still sends its coordinates, while the lane still holds any of
+  them in its input buffer, and while the top's sample port for lane L holds
+  a sample. It can fall while the last samples of the band are still inside
+  the lane, between its input buffer and its sample output (three were seen
+  in the bench's ``paced_frames`` run). The evaluator bit is high while a
+  vertex row is being evaluated.
 * DEMAND_COUNT and FETCH_COUNT count the tile requests that the fill engine
   takes from all four lanes.
 * A read returns the value that the register holds in the cycle in which the
   main side performs it. A count or credit that changes in that cycle may be
   read before or after the change.
-* CTRL.enable lets the walk start bands. Clearing it stops new bands from
-  starting, and a band that has started still finishes on every lane.
+* CTRL.enable lets the walk start bands. Each lane opens band j+1 (its hints,
+  then its coordinates) once the last segment of band j has begun and the
+  start condition holds. It checks the condition in every cycle until then.
+  Clearing CTRL.enable stops each lane after the bands that it has opened,
+  and a lower LEAD can open a waiting band without a further keyframe.
 * A change of LEAD applies to every band start decided after the write.
 
 Keyframes
@@ -243,12 +254,17 @@ A keyframe's words must be written in order 0 to 7 into slot KF_WRITE_SLOT.
 Writing word 7 makes it visible and advances KF_WRITE_SLOT. Firmware writes a
 keyframe only while KF_CREDIT is above 0. A slot is freed when every lane has
 finished the band that uses its vertex row (for the frame's last row, the
-frame's last band). Slots are therefore freed in the order they were written,
-and KF_CREDIT counts them back.
+frame's last band). A band counts as finished on a lane when the band's last
+coordinate has left the walker. The frame's last band counts as finished only
+when, in addition, every lane has sent the frame's last sample and no hint or
+tile request of the frame is left in a lane, a fetch queue or the fill engine,
+so the block no longer reads the frame. Slots are freed in the order they
+were written, and KF_CREDIT counts them back.
 
 The procedure for each keyframe is:
 
-1. Wait until source rows up to 32k of the frame are in memory, for keyframe k.
+1. Wait until luma rows 0 to 32k - 1 and chroma rows 0 to 16k - 1 of the
+   frame are in memory, for keyframe k.
 2. Read KF_CREDIT until it is above 0, and read KF_WRITE_SLOT.
 3. Write words 0 to 7 of that slot, word 7 last.
 
@@ -272,9 +288,9 @@ frame's registers, and the two frames in flight use different buffers.
 Band j of a frame starts (coordinates and hints) when CTRL.enable is 1,
 vertex rows j and j+1 are evaluated and keyframe j + 1 + LEAD of that frame
 has been written, or the frame's last keyframe has. Firmware writes keyframe k
-only once source rows up to 32k are in memory, so that LEAD bands cover the
-largest downward correction, the filter's rows and the deepest tile row that a
-hint can fetch. The specification derives LEAD = ceil((D + 33) / 32) for a
+only once luma rows 0 to 32k - 1 and chroma rows 0 to 16k - 1 are in memory,
+so that LEAD bands cover the largest downward correction, the filter's rows
+and the deepest tile row that a hint can fetch. The specification derives LEAD = ceil((D + 33) / 32) for a
 largest downward correction of D rows.
 
 At a frame's last coordinate each lane invalidates the tiles of that frame's
@@ -335,7 +351,8 @@ port                     dir    width  function
 =======================  =====  =====  =======================================
 
 Credits are one-cycle pulses. Each sender starts with the full count after
-reset and sends only while it holds a credit.
+reset and sends only while it holds a credit. The top may send a coordinate
+or a hint in the cycle in which the lane's credit pulse is high.
 
 
 ================  ========  ======================================================
@@ -368,8 +385,18 @@ Hints
 
 A hint names one tile (plane, frame parity, tile x and y) and the segment
 that will need it, normally the segment after the one being walked. A hint
-never evicts a tile that the current segment still needs. A hint that finds
-no such victim waits, and its credit is held until it is served.
+names a segment from that of the newest coordinate whose credit has returned
+to two beyond it. A hint takes only an invalid or a dead line (see the
+specification's victim rule). A tile that the current segment reads again
+can still be dead, under a roll above about 14 degrees or when its segment's
+hints come late, and it is then fetched again. A hint that finds no such
+victim waits, and its credit is held until it is served.
+
+The top stops hinting a segment when the next segment begins. A hint of a
+frame's last segment that waited for a credit can therefore follow the
+frame's last coordinate (no bench run has shown one), and a lane that
+receives it after its frame-end invalidation allocates the tile as a valid
+line of that parity.
 
 Tile requests and fills
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -388,7 +415,9 @@ Coefficient writes
 ~~~~~~~~~~~~~~~~~~
 
 A write to COEF phase p is sent to all four lanes as one ``cfg_valid`` pulse
-with ``cfg_addr`` = p and ``cfg_data`` holding the four taps.
+with ``cfg_addr`` = p and ``cfg_data`` holding the four taps. A coordinate
+that the lane captures at or after the edge that captures ``cfg_valid`` uses
+the new taps.
 
 Where requests meet
 -------------------
@@ -408,7 +437,10 @@ resource, or states that their order is free.
        take some taps from the old table and some from the new. In each lane,
        the second segment whose first sample leaves after the response, and
        every later one, use the new table alone. To change the filter without
-       mixed samples, write the table while every STATUS lane bit is 0.
+       mixed samples, write the table while every STATUS lane bit is 0 and
+       each lane's stream has sent the last sample (``sample_last``) of the
+       last segment that the lane was given, because a few samples can still
+       be inside a lane when its STATUS bit falls.
    * - A write to frame copy p while a frame of parity p is in flight
      - Not supported. The walk of that frame, and the addresses it reads,
        are not specified, and only a main reset recovers it. A write to the
@@ -473,8 +505,9 @@ has no effect on the AXI port, the fills or the sample streams.
      - No response. The access either takes effect whole or not at all.
        Read KF_WRITE_SLOT again before you resume keyframes.
    * - AXI read
-     - ARVALID and RREADY fall as soon as rst_n falls and stay low until the
-       walk restarts. Outstanding reads are forgotten. A beat that later
+     - ARVALID and RREADY fall as soon as rst_n falls. ARVALID stays low
+       until the walk restarts. RREADY rises within 8 clk cycles after rst_n
+       rises. Outstanding reads are forgotten. A beat that later
        arrives for a slot with no read outstanding is dropped and counted,
        but a beat for a slot that has a new read outstanding would be taken
        as its data, so the NoC port must be reset together with the block.
@@ -573,8 +606,12 @@ signal                     width   meaning (direction from control)
 ``count_demand``           in 1
 ``count_fetch``            in 1
 ``lane_busy``              in 4    for STATUS
+``frame_drained``          in 2    by parity: no lane, fetch queue or fill
+                                   slot holds anything of a frame of that
+                                   parity
 =========================  ======  ===========================================
 
 Rows are evaluated in order into slots j mod 4. A slot is reused only after
 its row is retired, that is when every lane has reported ``band_done`` for
-band j (and, for a frame's last row B, for band B-1).
+band j (and, for a frame's last row B, for band B-1, once ``frame_drained``
+is high for the frame's parity). Bands are retired in order.

@@ -399,17 +399,17 @@ Band start and LEAD
 
 Band j of a frame may start (coordinates and hints) when vertex rows j and
 j+1 are evaluated and keyframe j + 1 + LEAD of that frame has been written, or
-the frame's last keyframe has. Firmware writes keyframe k only when source
-rows up to 32k are in memory, so the warp never reads a source row before it
-is written.
+the frame's last keyframe has. Firmware writes keyframe k only when luma rows
+0 to 32k - 1 and chroma rows 0 to 16k - 1 are in memory, so the warp never
+reads a source row before it is written.
 
 LEAD is derived from the deepest source row that band j can read. Its lowest
-output row is 32j+31, which is above the next vertex row 32(j+1). A downward
-vertical correction of up to D rows, the filter's two rows below the sample
-and the rounding of up to 15 rows to a whole tile take the lowest luma row read
-to 32(j+1) + D + 2 + 15. Chroma tiles are 16 chroma rows, which is 32 luma
-rows, so chroma adds up to 16 more luma rows. Keyframe j + 1 + LEAD guarantees
-rows up to 32(j + 1 + LEAD), so
+output row is 32(j+1) - 1. A downward vertical correction of up to D rows,
+the filter's two rows below the sample and the rounding of up to 15 rows to a
+whole tile take the lowest luma row read to 32(j+1) + D + 16. Chroma tiles are
+16 chroma rows, which is 32 luma rows, so chroma adds up to 16 more luma rows.
+Keyframe j + 1 + LEAD guarantees luma rows 0 to 32(j + 1 + LEAD) - 1 and
+chroma rows 0 to 16(j + 1 + LEAD) - 1, so
 
     LEAD = ceil((D + 33) / 32)
 
@@ -495,7 +495,15 @@ next as one band.
 The keyframe ring is written by firmware through the ring and read by the
 mesh evaluator. A keyframe becomes visible to the evaluator only when its last
 word is written. Its slot is freed when every lane has finished the band that
-uses it, so slots are freed in the order they were written.
+uses it, and the row tracker retires bands strictly in order, so slots are
+freed in the order they were written. A frame's last band frees the frame's
+last keyframe, which tells firmware that frame copy p and its buffer are free
+again. That band is therefore retired only when the frame is drained: every
+lane has sent the frame's last sample, every hint of the frame has been
+served or dropped, and no fetch queue or fill slot holds a tile request of
+the frame. Each lane's share is followed at the top from the walker's
+coordinates, the prefetcher's hints and their credits, and the lane's
+``sample_last``. A tile request counts until its last row is on the fill bus.
 
 Clocks, resets and modes
 ------------------------
@@ -622,6 +630,11 @@ in the next empty ring slot. Ring packets never wait:
   synchronizer of the main reset), requests are answered at once with an
   error response with status RESET, and a handshake in progress is abandoned
   with the same response. Such a write may or may not have taken effect.
+* A handshake starts only with a free place in the response queue, so it can
+  always be abandoned at once, before the main side leaves reset. The
+  requests that were queued when the node saw the reset are answered RESET
+  from the queue's head, also after the reset has ended, and no handshake
+  starts until they all have been.
 * A ring reset empties both queues and drops the request level. An access in
   flight may or may not take effect and gets no response.
 
@@ -971,6 +984,9 @@ state               walk enable, and the row tracker's     tracker
                     rows and band starts
 band completions    the walker's own ``band_done``         a capture register beside the row
                                                            tracker
+frame holds         each lane's, each fetch queue's and    capture registers beside the fill
+                    the fill engine's frame parities in    engine, then ``frame_drained`` to
+                    use                                    the row tracker
 lane status         the walker and sample port's busy      a capture register beside the
                                                            register file
 ==================  =====================================  ===================================
