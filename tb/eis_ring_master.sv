@@ -19,11 +19,14 @@ module eis_ring_master (
   localparam logic [1:0] KIND_OK = 2'd2;
   localparam logic [1:0] KIND_ERROR = 2'd3;
   localparam int TIMEOUT = 400;
+  localparam logic [7:0] FLOOD_NODES [3] = '{8'h20, 8'h22, 8'h31};
 
   // Settings
   int max_outstanding = 4;
   bit allow_reset_status = 0;
+  bit allow_busy_status = 0;
   bit allow_no_register = 0;
+  bit flood = 0;
 
   // State
   int errors = 0;
@@ -40,6 +43,7 @@ module eis_ring_master (
   longint foreign_due [$];
   int busy_responses = 0;
   int reset_responses = 0;
+  int foreign_passed = 0;
   event sent;
 
   task automatic fail(input string message);
@@ -48,21 +52,26 @@ module eis_ring_master (
   endtask
 
   // Drive queued packets, one each ring cycle
+  // With flood set, every cycle that has no queued packet carries one for another node.
   always @(posedge ring_clk) begin
     ring_cycle <= ring_cycle + 1;
     if (ring_rst_n !== 1'b1) begin
       ring_in_valid <= 0;
       ring_in_data <= '0;
-    end else if (send_queue.size() != 0) begin
+    end else if (send_queue.size() != 0 || flood) begin
       logic [63:0] packet;
-      packet = send_queue.pop_front();
+      if (send_queue.size() != 0) begin
+        packet = send_queue.pop_front();
+        ->sent;
+      end else begin
+        packet = {FLOOD_NODES[$urandom_range(2)], 1'b0, 1'($urandom), 6'($urandom), 16'($urandom), 32'($urandom)};
+      end
       ring_in_valid <= 1;
       ring_in_data <= packet;
       if (packet[63:56] != NODE) begin
         foreign_packets.push_back(packet);
         foreign_due.push_back(ring_cycle + 2);
       end
-      ->sent;
     end else begin
       ring_in_valid <= 0;
       ring_in_data <= {$urandom, $urandom};
@@ -81,7 +90,7 @@ module eis_ring_master (
       foreign_due.delete();
     end else begin
       if (foreign_due.size() != 0 && foreign_due[0] < ring_cycle) begin
-        fail($sformatf("packet %h for node %h not passed on", foreign_packets[0], OTHER_NODE));
+        fail($sformatf("packet %h for node %h not passed on", foreign_packets[0], foreign_packets[0][63:56]));
         void'(foreign_packets.pop_front());
         void'(foreign_due.pop_front());
       end
@@ -120,7 +129,7 @@ module eis_ring_master (
         fail($sformatf("write response with data %h", packet[31:0]));
       end
       if (is_write[tag] && kind == KIND_ERROR && !(allow_reset_status && packet[31:0] == 32'd2)
-          && !(allow_no_register && packet[31:0] == 32'd3)) begin
+          && !(allow_busy_status && packet[31:0] == 32'd1) && !(allow_no_register && packet[31:0] == 32'd3)) begin
         fail($sformatf("write to tag %0d answered with error status %0d", tag, packet[31:0]));
       end
     end else if (packet[63:56] == NODE) begin
@@ -130,6 +139,7 @@ module eis_ring_master (
     end else begin
       void'(foreign_packets.pop_front());
       void'(foreign_due.pop_front());
+      foreign_passed++;
     end
   endtask
 
