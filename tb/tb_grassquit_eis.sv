@@ -32,6 +32,7 @@ module tb_grassquit_eis;
   localparam logic [1:0] KIND_READ = 2'd1;
   localparam logic [1:0] KIND_OK = 2'd2;
   localparam logic [1:0] KIND_ERROR = 2'd3;
+  localparam logic [31:0] STATUS_BUSY = 32'd1;
   localparam logic [31:0] STATUS_RESET = 32'd2;
   localparam logic [31:0] STATUS_NO_REGISTER = 32'd3;
 
@@ -1297,6 +1298,166 @@ module tb_grassquit_eis;
     run_frames(2, 2);
   endtask
 
+  // Cut a burst with a main reset while no empty slot reaches the node
+  // No answer leaves before the flood stops, so at most four (the response queue) may be OK. Every
+  // write reaches the node before rst_n falls, so none may take effect after the reset.
+  logic [15:0] burst_address [$];
+  logic [31:0] burst_data [$];
+
+  task automatic flood_burst(input string label, input int settle, input int low_cycles, input int full_cycles);
+    int tags [$];
+    int tag;
+    int answered_ok;
+    int first_reset;
+    int passed;
+    logic [1:0] kind;
+    logic [31:0] data;
+    logic [31:0] lead_after;
+    logic [31:0] slot_after;
+    logic [31:0] credit_after;
+    string answers;
+    answered_ok = 0;
+    first_reset = -1;
+    answers = "";
+    passed = u_ring.foreign_passed;
+
+    // Fill the ring, then send the burst
+    u_ring.flood = 1;
+    wait_ring_cycles(4);
+    foreach (burst_address[i]) begin
+      u_ring.send(KIND_WRITE, burst_address[i], burst_data[i], tag);
+      tags.push_back(tag);
+    end
+    while (u_ring.send_queue.size() != 0) begin
+      @(posedge ring_clk);
+    end
+
+    // Reset under the flood
+    wait_ring_cycles(settle);
+    $display("%s: %0d writes, rst_n falls %0d ring cycles after the last at cycle %0d", label,
+             burst_address.size(), settle, cycle);
+    main_reset(low_cycles);
+    wait_cycles(full_cycles);
+    u_ring.flood = 0;
+    u_ring.drain();
+
+    // Judge the answers in burst order
+    foreach (tags[i]) begin
+      if (!u_ring.done[tags[i]]) begin
+        answers = {answers, " -"};
+        continue;
+      end
+      kind = u_ring.response_kind[tags[i]];
+      data = u_ring.response_data[tags[i]];
+      if (kind == KIND_OK) begin
+        answers = {answers, " OK"};
+        answered_ok++;
+        if (first_reset >= 0) begin
+          fail($sformatf("%s: write %0d of %0d answered OK after write %0d was answered RESET", label, i + 1,
+                         tags.size(), first_reset + 1));
+        end
+      end else if (kind == KIND_ERROR && data == STATUS_RESET) begin
+        answers = {answers, " RESET"};
+        if (first_reset < 0) begin
+          first_reset = i;
+        end
+      end else if (kind == KIND_ERROR && data == STATUS_BUSY) begin
+        answers = {answers, " BUSY"};
+      end else begin
+        answers = {answers, " ?"};
+        fail($sformatf("%s: write %0d answered %0d with %h", label, i + 1, kind, data));
+      end
+    end
+    $display("%s: answers%s, %0d packets for other nodes passed", label, answers, u_ring.foreign_passed - passed);
+    if (answered_ok > 4) begin
+      fail($sformatf("%s: %0d writes answered OK while no answer could leave the node, at most 4 can wait",
+                     label, answered_ok));
+    end
+
+    // Check the registers after the reset
+    wait_node_ready();
+    u_ring.read(REG_LEAD, lead_after);
+    u_ring.read(REG_KF_WRITE_SLOT, slot_after);
+    u_ring.read(REG_KF_CREDIT, credit_after);
+    $display("%s: after the reset LEAD %0d, KF_WRITE_SLOT %0d, KF_CREDIT %0d", label, lead_after, slot_after,
+             credit_after);
+    if (lead_after != 32'd4) begin
+      string source;
+      source = "";
+      foreach (burst_data[i]) begin
+        if (burst_address[i] == REG_LEAD && burst_data[i] == lead_after) begin
+          source = $sformatf(", the value of write %0d of %0d, answered%s", i + 1, tags.size(),
+                             answer_name(tags[i]));
+        end
+      end
+      fail($sformatf("%s: LEAD reads %0d after the reset%s", label, lead_after, source));
+    end
+    if (slot_after != 32'd0 || credit_after != 32'd128) begin
+      fail($sformatf("%s: KF_WRITE_SLOT %0d and KF_CREDIT %0d after the reset, expected 0 and 128", label,
+                     slot_after, credit_after));
+    end
+  endtask
+
+  function automatic string answer_name(input int tag);
+    if (!u_ring.done[tag]) begin
+      return " nothing";
+    end else if (u_ring.response_kind[tag] == KIND_OK) begin
+      return " OK";
+    end
+    return $sformatf(" error %0d", u_ring.response_data[tag]);
+  endfunction
+
+  task automatic run_ring_flood();
+    int low_cycles [3] = '{64, 108, 255};
+    int full_cycles [3] = '{100, 250, 400};
+    int settle [3] = '{8, 7, 9};
+    int lengths [3] = '{5, 8, 11};
+    logic [31:0] values [11] = '{9, 2, 13, 5, 10, 15, 3, 12, 1, 8, 7};
+    logic [31:0] queued_values [6] = '{8, 7, 14, 11, 12, 6};
+    configure();
+    u_ring.max_outstanding = 64;
+    u_ring.allow_reset_status = 1;
+    u_ring.allow_busy_status = 1;
+    for (int step = 0; step < 3; step++) begin
+      // Reset a few ring cycles after six writes
+      burst_address.delete();
+      burst_data.delete();
+      foreach (queued_values[i]) begin
+        burst_address.push_back(REG_LEAD);
+        burst_data.push_back(queued_values[i]);
+      end
+      flood_burst($sformatf("queued writes, reset %0d", low_cycles[step]), settle[step], low_cycles[step],
+                  full_cycles[step]);
+
+      // Send more writes than the response queue holds
+      burst_address.delete();
+      burst_data.delete();
+      for (int i = 0; i < lengths[step]; i++) begin
+        burst_address.push_back(REG_LEAD);
+        burst_data.push_back(values[i]);
+      end
+      flood_burst($sformatf("%0d writes, reset %0d", lengths[step], low_cycles[step]), 40, low_cycles[step],
+                  full_cycles[(step + 1) % 3]);
+
+      // Write a keyframe's eight words to slot 0
+      burst_address.delete();
+      burst_data.delete();
+      for (int word = 0; word < 8; word++) begin
+        burst_address.push_back(REG_KEYFRAME + 16'(word));
+        burst_data.push_back(keyframe_words[word]);
+      end
+      flood_burst($sformatf("keyframe, reset %0d", low_cycles[step]), 40, low_cycles[step],
+                  full_cycles[(step + 2) % 3]);
+    end
+    u_ring.max_outstanding = 4;
+    u_ring.allow_reset_status = 0;
+    u_ring.allow_busy_status = 0;
+
+    // Run a frame after the floods
+    configure();
+    run_frames(0, frame_count - 1);
+  endtask
+
   task automatic run_ring_reset();
     logic [1:0] kind;
     logic [31:0] data;
@@ -1542,6 +1703,7 @@ module tb_grassquit_eis;
       "main_reset": ring_offset_ns = 7.45;
       "ring_reset": ring_offset_ns = 0.55;
       "both_resets": ring_offset_ns = 8.85;
+      "ring_flood": ring_offset_ns = 2.35;
       "backpressure": ring_offset_ns = 5.05;
       "axi_corners": ring_offset_ns = 3.75;
       "keyframe_slots": begin
@@ -1598,6 +1760,7 @@ module tb_grassquit_eis;
       "main_reset": run_main_reset();
       "ring_reset": run_ring_reset();
       "both_resets": run_both_resets();
+      "ring_flood": run_ring_flood();
       "backpressure": begin
         sinks_ready(45, 1);
         u_memory.arready_percent = 60;
