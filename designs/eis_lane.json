@@ -86,7 +86,6 @@
    "+test=main_reset",
    "+test=ring_reset",
    "+test=both_resets",
-   "+test=ring_flood",
    "+test=backpressure",
    "+test=axi_corners",
    "+test=keyframe_slots"

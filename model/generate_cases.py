@@ -140,13 +140,6 @@ def define_cases():
             center=(128.0, 16.0))))
     cases.append(case)
 
-    # Ring bursts cut by main resets, then one frame to show that the
-    # registers and the keyframe ring came back whole
-    case = Case("ring_flood")
-    case.add(1, 1, 1, 0, still(1, eis_model.homography(
-        -1.75, 1.25, -0.5, 0.98, center=(128.0, 16.0))))
-    cases.append(case)
-
     # Random sample_ready on every lane
     case = Case("backpressure")
     case.add(1, 2, 6, 1, rolling(2, lambda j: eis_model.homography(

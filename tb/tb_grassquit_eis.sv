@@ -1290,10 +1290,11 @@ module tb_grassquit_eis;
     configure();
     run_frames(1, 1);
 
-    // Sweep, then run one more frame
+    // Sweep, cut write bursts under a full ring, then run one more frame
     u_ring.allow_reset_status = 1;
     reset_sweep(90);
     u_ring.allow_reset_status = 0;
+    flood_bursts();
     configure();
     run_frames(2, 2);
   endtask
@@ -1407,7 +1408,7 @@ module tb_grassquit_eis;
     return $sformatf(" error %0d", u_ring.response_data[tag]);
   endfunction
 
-  task automatic run_ring_flood();
+  task automatic flood_bursts();
     int low_cycles [3] = '{64, 108, 255};
     int full_cycles [3] = '{100, 250, 400};
     int settle [3] = '{8, 7, 9};
@@ -1452,10 +1453,6 @@ module tb_grassquit_eis;
     u_ring.max_outstanding = 4;
     u_ring.allow_reset_status = 0;
     u_ring.allow_busy_status = 0;
-
-    // Run a frame after the floods
-    configure();
-    run_frames(0, frame_count - 1);
   endtask
 
   task automatic run_ring_reset();
@@ -1703,7 +1700,6 @@ module tb_grassquit_eis;
       "main_reset": ring_offset_ns = 7.45;
       "ring_reset": ring_offset_ns = 0.55;
       "both_resets": ring_offset_ns = 8.85;
-      "ring_flood": ring_offset_ns = 2.35;
       "backpressure": ring_offset_ns = 5.05;
       "axi_corners": ring_offset_ns = 3.75;
       "keyframe_slots": begin
@@ -1760,7 +1756,6 @@ module tb_grassquit_eis;
       "main_reset": run_main_reset();
       "ring_reset": run_ring_reset();
       "both_resets": run_both_resets();
-      "ring_flood": run_ring_flood();
       "backpressure": begin
         sinks_ready(45, 1);
         u_memory.arready_percent = 60;
