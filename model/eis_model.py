@@ -7,23 +7,27 @@ MASK32 = 0xFFFFFFFF
 
 # Source image
 
-def source_sample(buffer_id, plane, x, y):
+def source_sample(buffer_id, plane, x, y, generation=0):
     """Return the P010 source sample that the testbench's memory also serves.
 
     The sample of buffer ``b``, plane ``p`` (0 luma, 1 chroma) at column ``x``
-    and row ``y`` is, with all arithmetic modulo 2^32::
+    and row ``y``, in the buffer's content generation ``g``, is, with all
+    arithmetic modulo 2^32::
 
         key = x | y << 13 | p << 26 | b << 27
-        h   = key * 0x9E3779B1
+        h   = (key ^ g * 0x27D4EB2F) * 0x9E3779B1
         h   = h ^ (h >> 15)
         h   = h * 0x85EBCA77
         h   = h ^ (h >> 13)
         sample = (h >> 22) << 6
 
     For the chroma plane ``x`` is the index in the interleaved row, so U of UV
-    pair ``c`` is at x = 2c and V at x = 2c + 1.
+    pair ``c`` is at x = 2c and V at x = 2c + 1. A buffer holds generation 0
+    until firmware writes another frame into it, and each such write moves it
+    to the next generation.
     """
     key = (x | (y << 13) | (plane << 26) | (buffer_id << 27)) & MASK32
+    key ^= (generation * 0x27D4EB2F) & MASK32
     h = (key * 0x9E3779B1) & MASK32
     h ^= h >> 15
     h = (h * 0x85EBCA77) & MASK32
@@ -31,8 +35,8 @@ def source_sample(buffer_id, plane, x, y):
     return (h >> 22) << 6
 
 
-def source_value(buffer_id, plane, x, y):
-    return source_sample(buffer_id, plane, x, y) >> 6
+def source_value(buffer_id, plane, x, y, generation=0):
+    return source_sample(buffer_id, plane, x, y, generation) >> 6
 
 
 # Fixed-point helpers
@@ -201,12 +205,14 @@ def bicubic(samples, dx, dy, px, py, table):
 
 
 class Frame:
-    """One frame: geometry, source buffer, parity and its B+1 keyframes."""
+    """One frame: geometry, source buffer and its content generation, parity
+    and its B+1 keyframes."""
 
-    def __init__(self, stripes, bands, buffer_id, parity, matrices):
+    def __init__(self, stripes, bands, buffer_id, parity, matrices, generation=0):
         self.stripes = stripes
         self.bands = bands
         self.buffer_id = buffer_id
+        self.generation = generation
         self.parity = parity
         if len(matrices) != bands + 1:
             raise ValueError("a frame needs B+1 keyframes")
@@ -232,7 +238,8 @@ class Frame:
         by, dy, py = window(sy, height)
         step = 2 if plane else 1
         block = [
-            [source_value(self.buffer_id, plane, step * (bx + c) + comp, by + r)
+            [source_value(self.buffer_id, plane, step * (bx + c) + comp, by + r,
+                          self.generation)
              for c in range(4)]
             for r in range(4)
         ]

@@ -42,8 +42,8 @@ class Case:
         self.demand_limit = 0
 
     def add(self, stripes, bands, buffer_id, parity, matrices,
-            stride_pad=0, keyframes=None, checked=None):
-        frame = eis_model.Frame(stripes, bands, buffer_id, parity, matrices)
+            stride_pad=0, keyframes=None, checked=None, generation=0):
+        frame = eis_model.Frame(stripes, bands, buffer_id, parity, matrices, generation)
         frame.stride = 512 * stripes + stride_pad
         frame.written = bands + 1 if keyframes is None else keyframes
         frame.checked = frame.samples_per_lane() if checked is None else checked
@@ -215,7 +215,7 @@ def write_case(case, root, table):
         luma, chroma = buffer_bases(frame.buffer_id)
         record = [
             frame.parity,
-            frame.buffer_id,
+            frame.buffer_id | (frame.generation << 8),
             luma & 0xFFFFFFFF,
             luma >> 32,
             chroma & 0xFFFFFFFF,

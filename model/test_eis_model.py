@@ -83,6 +83,17 @@ class Streams(unittest.TestCase):
             self.assertEqual(stream[2048 + index][0],
                              eis_model.source_sample(3, 1, 2 * (64 + pair) + comp, row))
 
+    def test_generation_changes_content(self):
+        matrix = eis_model.homography()
+        frame = eis_model.Frame(1, 1, 3, 0, [matrix, matrix], generation=2)
+        stream = list(frame.lane_stream(1, eis_model.coefficient_table(), 2048))
+        changed = 0
+        for index in range(2048):
+            row, col = divmod(index, 64)
+            self.assertEqual(stream[index][0], eis_model.source_sample(3, 0, 64 + col, row, 2))
+            changed += stream[index][0] != eis_model.source_sample(3, 0, 64 + col, row)
+        self.assertGreater(changed, 2000)
+
     def test_last_flags(self):
         matrix = eis_model.homography()
         frame = eis_model.Frame(2, 1, 0, 0, [matrix, matrix])

@@ -28,6 +28,11 @@ module eis_axi_memory (
     logic [39:0]  address;
     logic [255:0] data;
     logic         stale;
+    longint       issued;
+    int           buffer;
+    int           plane;
+    int           column;
+    int           row;
   } beat_t;
 
   // Settings
@@ -52,6 +57,8 @@ module eis_axi_memory (
   bit          gate_check = 0;
   int          tiles_of_buffer [8];
   int          gate_row_beats [8];
+  int          generation [8];
+  int          buffer_frame [8];
 
   // Counters
   longint cycle = 0;
@@ -66,12 +73,15 @@ module eis_axi_memory (
   int rvalid_run = 0;
   int longest_rvalid_run = 0;
   int stale_pending = 0;
+  int rewrites = 0;
+  int overwritten_tiles = 0;
   longint last_request_cycle = 0;
 
   beat_t pending [16][$];
   longint last_due [16];
   int expected_row [16];
   logic [39:0] tile_address [16];
+  longint tile_cycle [16];
   longint last_fetch [logic [39:0]];
 
   bit held_valid = 0;
@@ -91,10 +101,11 @@ module eis_axi_memory (
   endtask
 
   // Source sample hash shared with the reference model
-  function automatic logic [15:0] source_sample(input int buffer_id, input int plane,
+  function automatic logic [15:0] source_sample(input int buffer_id, input int content, input int plane,
                                                 input int x, input int y);
     logic [31:0] h;
     h = 32'(x) | (32'(y) << 13) | (32'(plane) << 26) | (32'(buffer_id) << 27);
+    h = h ^ (32'(content) * 32'h27D4EB2F);
     h = h * 32'h9E3779B1;
     h = h ^ (h >> 15);
     h = h * 32'h85EBCA77;
@@ -104,8 +115,9 @@ module eis_axi_memory (
 
   // Set up one frame buffer
   task automatic add_buffer(input int id, input logic [39:0] luma, input logic [39:0] chroma,
-                            input int row_stride, input int width_bytes, input int rows);
+                            input int row_stride, input int width_bytes, input int rows, input int frame);
     buffer_active[id] = 1;
+    buffer_frame[id] = frame;
     buffer_known[id] = 1;
     luma_base[id] = luma;
     chroma_base[id] = chroma;
@@ -123,14 +135,89 @@ module eis_axi_memory (
     buffer_active[id] = 0;
   endtask
 
+  // Write another frame's source into a buffer
+  // Beats still outstanding return the new content. Every tile of the buffer with beats unanswered
+  // or rows not yet read fails, because firmware may write a buffer only once the block has stopped
+  // reading the frame that it held.
+  task automatic rewrite_buffer(input int id, input int content, input int frame);
+    longint first_issue [logic [39:0]];
+    longint last_issue [logic [39:0]];
+    int unanswered [logic [39:0]];
+    int unread [logic [39:0]];
+    int tile_plane [logic [39:0]];
+    int tile_column [logic [39:0]];
+    int tile_row [logic [39:0]];
+    logic [39:0] tile;
+    string plane_name;
+    rewrites++;
+
+    // Gather the unanswered beats of the buffer by tile
+    for (int slot = 0; slot < 16; slot++) begin
+      for (int i = 0; i < pending[slot].size(); i++) begin
+        beat_t beat;
+        beat = pending[slot][i];
+        if (beat.stale || beat.buffer != id) begin
+          continue;
+        end
+        tile = beat.address - 40'(beat.row % 16) * 40'(stride[id]);
+        if (!unanswered.exists(tile)) begin
+          unanswered[tile] = 0;
+          unread[tile] = 0;
+          first_issue[tile] = beat.issued;
+          tile_plane[tile] = beat.plane;
+          tile_column[tile] = beat.column;
+          tile_row[tile] = beat.row - beat.row % 16;
+        end
+        unanswered[tile]++;
+        last_issue[tile] = beat.issued;
+
+        // Serve the new content from here on
+        for (int k = 0; k < 16; k++) begin
+          pending[slot][i].data[16*k +: 16] = source_sample(id, content, beat.plane, beat.column / 2 + k, beat.row);
+        end
+      end
+
+      // Count the rows of a tile that its slot has not yet asked for
+      if (expected_row[slot] != 0 && tile_buffer(tile_address[slot]) == id) begin
+        tile = tile_address[slot];
+        if (!unanswered.exists(tile)) begin
+          unanswered[tile] = 0;
+          first_issue[tile] = tile_cycle[slot];
+          last_issue[tile] = tile_cycle[slot];
+          tile_plane[tile] = (tile >= chroma_base[id]) ? 1 : 0;
+          tile_column[tile] = int'((tile - ((tile_plane[tile] == 1) ? chroma_base[id] : luma_base[id])) % 40'(stride[id]));
+          tile_row[tile] = int'((tile - ((tile_plane[tile] == 1) ? chroma_base[id] : luma_base[id])) / 40'(stride[id]));
+        end
+        unread[tile] = 16 - expected_row[slot];
+      end
+    end
+
+    // Report each tile once
+    foreach (unanswered[address]) begin
+      overwritten_tiles++;
+      if (tile_plane[address] == 1) begin
+        plane_name = "chroma";
+      end else begin
+        plane_name = "luma";
+      end
+      fail($sformatf("tile (%0d, %0d) of the %s plane of frame %0d in buffer %0d: %0d beats unanswered and %0d rows not yet read when frame %0d was written into the buffer at cycle %0d; its reads went out from cycle %0d to %0d",
+                     tile_column[address] / 32, tile_row[address] / 16, plane_name, buffer_frame[id], id,
+                     unanswered[address], unread[address], frame, cycle, first_issue[address], last_issue[address]));
+    end
+    generation[id] = content;
+    buffer_frame[id] = frame;
+  endtask
+
   // Decode and check one read address, then build its data
   task automatic decode(input logic [39:0] address, input bit tile_start, output logic [255:0] data,
-                        output int row);
+                        output int row, output int buffer, output int plane_found, output int column);
     logic [39:0] offset;
-    int column;
     int plane_rows;
     data = '0;
     row = 0;
+    buffer = -1;
+    plane_found = 0;
+    column = 0;
     for (int id = 0; id < 8; id++) begin
       for (int plane = 0; plane < 2; plane++) begin
         logic [39:0] base;
@@ -145,6 +232,8 @@ module eis_axi_memory (
         offset = address - base;
         row = int'(offset / 40'(stride[id]));
         column = int'(offset % 40'(stride[id]));
+        buffer = id;
+        plane_found = plane;
         if (column >= row_bytes[id]) begin
           fail($sformatf("read of stride padding, address %h", address));
           return;
@@ -164,7 +253,7 @@ module eis_axi_memory (
           return;
         end
         for (int i = 0; i < 16; i++) begin
-          data[16*i +: 16] = source_sample(id, plane, column / 2 + i, row);
+          data[16*i +: 16] = source_sample(id, generation[id], plane, column / 2 + i, row);
         end
         if (tile_start) begin
           tiles_of_buffer[id]++;
@@ -185,6 +274,9 @@ module eis_axi_memory (
   task automatic take_request();
     beat_t beat;
     int row;
+    int buffer;
+    int plane;
+    int column;
     int latency;
     int id;
     id = int'(arid);
@@ -197,7 +289,7 @@ module eis_axi_memory (
     if (araddr[4:0] !== 5'd0) begin
       fail($sformatf("unaligned address %h", araddr));
     end
-    decode(araddr, expected_row[id] == 0, beat.data, row);
+    decode(araddr, expected_row[id] == 0, beat.data, row, buffer, plane, column);
 
     // Check tile rows in order on each slot
     if (expected_row[id] == 0) begin
@@ -205,6 +297,7 @@ module eis_axi_memory (
         fail($sformatf("slot %0d starts a tile at row %0d", id, row));
       end
       tile_address[id] = araddr;
+      tile_cycle[id] = cycle;
       tiles++;
       if (last_fetch.exists(araddr) && cycle - last_fetch[araddr] < longint'(refetch_window)) begin
         refetches++;
@@ -225,9 +318,23 @@ module eis_axi_memory (
     last_due[id] = beat.due;
     beat.address = araddr;
     beat.stale = 0;
+    beat.issued = cycle;
+    beat.buffer = buffer;
+    beat.plane = plane;
+    beat.column = column;
+    beat.row = row;
     pending[id].push_back(beat);
     pending_count++;
   endtask
+
+  function automatic int tile_buffer(input logic [39:0] address);
+    for (int id = 0; id < 8; id++) begin
+      if (buffer_known[id] && (address >= luma_base[id]) && (address < chroma_base[id] + 40'(luma_rows[id]) * 40'(stride[id]))) begin
+        return id;
+      end
+    end
+    return -1;
+  endfunction
 
   function automatic int tile_stride(input logic [39:0] address);
     for (int id = 0; id < 8; id++) begin
@@ -289,6 +396,8 @@ module eis_axi_memory (
     for (int id = 0; id < 8; id++) begin
       buffer_active[id] = 0;
       buffer_known[id] = 0;
+      generation[id] = 0;
+      buffer_frame[id] = -1;
     end
   end
 

@@ -487,6 +487,15 @@ module tb_grassquit_eis;
     return frame_words[frame * FRAME_WORDS + field];
   endfunction
 
+  // Buffer in bits 7:0 of the buffer word, its content generation in bits 15:8
+  function automatic int frame_buffer(input int frame);
+    return int'(frame_field(frame, FIELD_BUFFER) & 32'hFF);
+  endfunction
+
+  function automatic int frame_generation(input int frame);
+    return int'((frame_field(frame, FIELD_BUFFER) >> 8) & 32'hFF);
+  endfunction
+
   function automatic int frame_stripes(input int frame);
     return int'(frame_field(frame, FIELD_GEOMETRY) & 32'h1F);
   endfunction
@@ -739,7 +748,7 @@ module tb_grassquit_eis;
     luma_high = frame_field(frame, FIELD_LUMA_HI);
     chroma_high = frame_field(frame, FIELD_CHROMA_HI);
     base = REG_FRAME + 16'(8 * frame_field(frame, FIELD_PARITY));
-    buffer_id = int'(frame_field(frame, FIELD_BUFFER));
+    buffer_id = frame_buffer(frame);
 
     // Retire the buffer that this register copy served before
     if (copy_buffer[frame_field(frame, FIELD_PARITY)] >= 0) begin
@@ -747,10 +756,17 @@ module tb_grassquit_eis;
     end
     copy_buffer[frame_field(frame, FIELD_PARITY)] = buffer_id;
 
+    // Write the frame's source into the buffer if it holds another frame's
+    if (u_memory.generation[buffer_id] != frame_generation(frame)) begin
+      $display("frame %0d: source written into buffer %0d over frame %0d at cycle %0d", frame, buffer_id,
+               u_memory.buffer_frame[buffer_id], cycle);
+      u_memory.rewrite_buffer(buffer_id, frame_generation(frame), frame);
+    end
+
     // Open the new buffer before its registers can be used
     u_memory.add_buffer(buffer_id, {luma_high[7:0], frame_field(frame, FIELD_LUMA_LO)},
                         {chroma_high[7:0], frame_field(frame, FIELD_CHROMA_LO)}, int'(frame_field(frame, FIELD_STRIDE)),
-                        int'(frame_field(frame, FIELD_ROW_BYTES)), int'(frame_field(frame, FIELD_ROWS)));
+                        int'(frame_field(frame, FIELD_ROW_BYTES)), int'(frame_field(frame, FIELD_ROWS)), frame);
     if (paced) begin
       u_memory.rows_written[buffer_id] = 0;
       u_memory.rows_released[buffer_id] = 0;
@@ -794,7 +810,7 @@ module tb_grassquit_eis;
     count = int'(frame_field(frame, FIELD_KEYFRAMES));
     first = int'(frame_field(frame, FIELD_FIRST_KEYFRAME));
     bands = int'(frame_field(frame, FIELD_GEOMETRY) >> 8);
-    buffer_id = int'(frame_field(frame, FIELD_BUFFER));
+    buffer_id = frame_buffer(frame);
     for (int k = 0; k < count; k++) begin
       // Keyframe k follows source row 32k, the last one the whole frame
       if (paced) begin
@@ -1427,7 +1443,7 @@ module tb_grassquit_eis;
     int gate_beats;
     longint first_cycle;
     int first_keyframes;
-    buffer_id = int'(frame_field(frame, FIELD_BUFFER));
+    buffer_id = frame_buffer(frame);
     first_cycle = -1;
     first_keyframes = 0;
     while (!frame_done(frame - 1)) begin
