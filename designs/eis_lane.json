@@ -85,7 +85,6 @@
    "+test=main_reset",
    "+test=ring_reset",
    "+test=both_resets",
-   "+test=backpressure",
    "+test=axi_corners",
    "+test=keyframe_slots"
   ]

@@ -280,7 +280,8 @@ protocol models that ``make model`` checks.
      - No fault. A credit returns when the arbiter picks the request,
        whatever the client does. Both clients leave LOAD only after their
        sixth read returns, and a client holds at most one request.
-     - top ``backpressure`` and ``frames`` (lane 3 slowed), with the bench
+     - top ``axi_corners`` (its last frame, with random ``sample_ready`` and
+       ARREADY) and ``frames`` (lane 3 slowed), with the bench
        check that no read is sent into a held request slot; the check failed
        on every run with the link's credit left out (runs/T21.rst)
      - passes

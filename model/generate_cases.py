@@ -140,19 +140,16 @@ def define_cases():
             center=(128.0, 16.0))))
     cases.append(case)
 
-    # Random sample_ready on every lane
-    case = Case("backpressure")
-    case.add(1, 2, 6, 1, rolling(2, lambda j: eis_model.homography(
-        1.75, -2.5 + j, 3.0 + 0.5 * j, 0.9, 3e-5, 1e-5, center=center_small)),
-        stride_pad=64)
-    cases.append(case)
-
-    # RVALID held high and error responses
+    # RVALID held high, error responses, then random sample_ready on every
+    # lane and random ARREADY
     case = Case("axi_corners")
     case.add(1, 1, 3, 0, still(1, eis_model.homography(
         -0.5, 0.5, 1.0, center=(128.0, 16.0))))
     case.add(1, 1, 4, 1, still(1, eis_model.homography(
         4.25, 2.75, -2.0, 1.1, center=(128.0, 16.0))))
+    case.add(1, 2, 6, 0, rolling(2, lambda j: eis_model.homography(
+        1.75, -2.5 + j, 3.0 + 0.5 * j, 0.9, 3e-5, 1e-5, center=center_small)),
+        stride_pad=64)
     cases.append(case)
 
     # Enough small frames of one and two bands to take the keyframe slots

@@ -1512,8 +1512,14 @@ module tb_grassquit_eis;
     u_memory.latency_min = 200;
     u_memory.latency_max = 400;
     play(1, 1);
-    final_checks();
     $display("%0d beats answered with an error response", u_memory.error_beats);
+
+    // Random sample_ready on every lane and random ARREADY
+    u_memory.error_every = 0;
+    u_memory.arready_percent = 60;
+    sinks_ready(45, 1);
+    play(2, 2);
+    final_checks();
   endtask
 
   // Test selection
@@ -1558,7 +1564,6 @@ module tb_grassquit_eis;
       "main_reset": ring_offset_ns = 7.45;
       "ring_reset": ring_offset_ns = 0.55;
       "both_resets": ring_offset_ns = 8.85;
-      "backpressure": ring_offset_ns = 5.05;
       "axi_corners": ring_offset_ns = 3.75;
       "keyframe_slots": begin
         ring_offset_ns = 9.35;
@@ -1614,12 +1619,6 @@ module tb_grassquit_eis;
       "main_reset": run_main_reset();
       "ring_reset": run_ring_reset();
       "both_resets": run_both_resets();
-      "backpressure": begin
-        sinks_ready(45, 1);
-        u_memory.arready_percent = 60;
-        configure();
-        run_frames(0, frame_count - 1);
-      end
       "axi_corners": run_axi_corners();
       "keyframe_slots": begin
         configure();
