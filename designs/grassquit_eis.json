@@ -98,7 +98,8 @@
    "+test=ring_reset",
    "+test=both_resets",
    "+test=axi_corners",
-   "+test=keyframe_slots"
+   "+test=keyframe_slots",
+   "+test=buffer_reuse"
   ]
  },
  "spec": "doc/specification.rst",

@@ -34,6 +34,15 @@ def rolling(frame_bands, make):
     return [make(j) for j in range(frame_bands + 1)]
 
 
+def sheared(columns_per_row, shift_x, shift_y):
+    """Keyframes of a two-band frame whose upper band is shifted and whose
+    lower band is sheared about row 48, meeting the shift at row 32."""
+    upper = [[1.0, 0.0, shift_x - 16.0 * columns_per_row], [0.0, 1.0, shift_y], [0.0, 0.0, 1.0]]
+    lower = [[1.0, columns_per_row, shift_x - 48.0 * columns_per_row], [0.0, 1.0, shift_y],
+             [0.0, 0.0, 1.0]]
+    return [upper, lower, lower]
+
+
 class Case:
     def __init__(self, name, lead=4):
         self.name = name
@@ -169,6 +178,19 @@ def define_cases():
     # first is hinted before the walk reaches it, and only the tiles of the
     # first segments may be demand misses
     case.demand_limit = sum(first_segment_tiles(case.frames[0], lane) for lane in range(4))
+    cases.append(case)
+
+    # Frames of two stripes and two bands from two buffers, so that frame
+    # N + 2 takes the buffer and register copy of frame N, and firmware
+    # writes each buffer again as soon as KF_CREDIT frees the last slot of
+    # the frame that it held. The lower band is sheared, so that each chroma
+    # row reaches a new tile at its right end. Its tiles do not fit in a
+    # lane's lines ahead of the walk, and the last 10 to 12 samples of lanes 0
+    # to 2 read a tile that no earlier window of their frame used.
+    case = Case("buffer_reuse")
+    for index in range(5):
+        case.add(2, 2, index & 1, index & 1, sheared(6.0, 0.5 * index, -0.25 * index),
+                 generation=index >> 1)
     cases.append(case)
 
     return cases

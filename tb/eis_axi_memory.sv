@@ -43,6 +43,7 @@ module eis_axi_memory (
   bit stream_mode = 0;
   int stream_batch = 64;
   int refetch_window = 2800;
+  longint stall_until = 0;
 
   // Buffers
   bit          buffer_active [8];
@@ -425,7 +426,7 @@ module eis_axi_memory (
       if (arvalid === 1'b1 && arready) begin
         take_request();
       end
-      arready <= int'($urandom_range(99)) < arready_percent;
+      arready <= int'($urandom_range(99)) < arready_percent && cycle >= stall_until;
 
       // Measure RVALID held high
       if (rvalid) begin

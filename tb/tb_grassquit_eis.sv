@@ -27,6 +27,9 @@ module tb_grassquit_eis;
   localparam int RING_RESET_CYCLES = 2;
   localparam longint LANE_SAMPLES_PER_KCYCLE = 747;
   localparam int DEMAND_PERCENT = 5;
+  localparam int STALL_LEAD = 2500;
+  localparam int STALL_MIN = 2000;
+  localparam int STALL_MAX = 8000;
 
   localparam logic [1:0] KIND_WRITE = 2'd0;
   localparam logic [1:0] KIND_READ = 2'd1;
@@ -194,8 +197,11 @@ module tb_grassquit_eis;
   bit paced = 0;
   int row_cycles = 60;
   int gate_margin_rows = 0;
+  int reuse_margin_slots = 0;
   bit programmed [MAX_FRAMES] = '{default: 0};
   int keyframes_written [MAX_FRAMES] = '{default: 0};
+  int slots_after [MAX_FRAMES] = '{default: 0};
+  bit reuse_on_credit = 0;
   logic [31:0] run_words [8];
   logic [31:0] frame_words [MAX_FRAMES * FRAME_WORDS];
   logic [31:0] keyframe_words [KEYFRAME_WORDS];
@@ -849,17 +855,44 @@ module tb_grassquit_eis;
       end
     end
     u_ring.drain();
+    slots_after[frame] = slot_count;
     $display("frame %0d: %0d keyframes written at cycle %0d", frame, count, cycle);
   endtask
+
+  // Wait until KF_CREDIT shows the last slot of a frame free
+  // Every slot written after the frame's last keyframe may still be held, so the frame is done
+  // once the credit reaches 128 less those slots. A margin lets firmware go early, to see the
+  // memory's check fail.
+  task automatic wait_frame_credit(input int frame);
+    logic [31:0] credit;
+    int held;
+    held = slot_count - slots_after[frame] + reuse_margin_slots;
+    credit = 0;
+    while (credit < 32'(128 - held)) begin
+      u_ring.read(REG_KF_CREDIT, credit);
+    end
+    $display("frame %0d: KF_CREDIT reads %0d at cycle %0d, lanes %0d %0d %0d %0d samples short of its end", frame,
+             credit, cycle, samples_left(frame, 0), samples_left(frame, 1), samples_left(frame, 2),
+             samples_left(frame, 3));
+  endtask
+
+  function automatic int samples_left(input int frame, input int lane);
+    return (lane_index(lane) < frame_end[frame][lane]) ? frame_end[frame][lane] - lane_index(lane) : 0;
+  endfunction
 
   // Program frames first to last as firmware would
   task automatic firmware(input int first, input int last);
     for (int frame = first; frame <= last; frame++) begin
-      // Reuse a register copy only once its previous frame has left every lane
+      // Reuse a register copy only once its previous frame has left every lane, or, where the run
+      // asks for it, as soon as KF_CREDIT frees that frame's last slot
       for (int earlier = frame - 1; earlier >= first; earlier--) begin
         if (frame_field(earlier, FIELD_PARITY) == frame_field(frame, FIELD_PARITY)) begin
-          while (!frame_done(earlier)) begin
-            wait_cycles(50);
+          if (reuse_on_credit) begin
+            wait_frame_credit(earlier);
+          end else begin
+            while (!frame_done(earlier)) begin
+              wait_cycles(50);
+            end
           end
           break;
         end
@@ -1496,6 +1529,37 @@ module tb_grassquit_eis;
     run_frames(0, frame_count - 1);
   endtask
 
+  // Stall ARREADY once the first lane nears each frame's end
+  task automatic stall_frames(input int first, input int last);
+    int length;
+    for (int frame = first; frame <= last; frame++) begin
+      while (samples_left(frame, 0) > STALL_LEAD && samples_left(frame, 1) > STALL_LEAD
+             && samples_left(frame, 2) > STALL_LEAD && samples_left(frame, 3) > STALL_LEAD) begin
+        @(posedge clk);
+      end
+      length = int'($urandom_range(STALL_MAX, STALL_MIN));
+      u_memory.stall_until = u_memory.cycle + longint'(length);
+      $display("frame %0d: ARREADY low for %0d cycles from cycle %0d", frame, length, cycle);
+    end
+  endtask
+
+  // Frames that take the buffer and register copy of the frame before last as soon as KF_CREDIT allows
+  task automatic run_buffer_reuse();
+    reuse_on_credit = 1;
+    u_memory.latency_min = 50;
+    u_memory.latency_max = 700;
+    configure();
+    fork
+      stall_frames(0, frame_count - 1);
+    join_none
+    run_frames(0, frame_count - 1);
+    $display("%0d buffers written again, %0d tiles still being read at the time", u_memory.rewrites,
+             u_memory.overwritten_tiles);
+    if (u_memory.rewrites != frame_count - 2) begin
+      fail($sformatf("%0d buffers written again, expected %0d", u_memory.rewrites, frame_count - 2));
+    end
+  endtask
+
   task automatic run_axi_corners();
     configure();
     u_memory.stream_mode = 1;
@@ -1569,6 +1633,10 @@ module tb_grassquit_eis;
         ring_offset_ns = 9.35;
         watchdog_cycles = 300000;
       end
+      "buffer_reuse": begin
+        ring_offset_ns = 2.35;
+        watchdog_cycles = 400000;
+      end
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;
@@ -1579,6 +1647,7 @@ module tb_grassquit_eis;
     end
     void'($value$plusargs("row_cycles=%d", row_cycles));
     void'($value$plusargs("gate_margin_rows=%d", gate_margin_rows));
+    void'($value$plusargs("reuse_margin_slots=%d", reuse_margin_slots));
     $display("run %s: clk %0.3f ns, ring_clk 10 ns from %0.2f ns", test_name, period_ns, ring_offset_ns + 1.0);
     load_case();
 
@@ -1624,6 +1693,7 @@ module tb_grassquit_eis;
         configure();
         run_frames(0, frame_count - 1);
       end
+      "buffer_reuse": run_buffer_reuse();
       default: ;
     endcase
     finish_run();
