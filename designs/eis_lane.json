@@ -86,9 +86,9 @@
    "+test=main_reset",
    "+test=ring_reset",
    "+test=both_resets",
-   "+test=backpressure",
    "+test=axi_corners",
-   "+test=keyframe_slots"
+   "+test=keyframe_slots",
+   "+test=buffer_reuse"
   ]
  },
  "spec": "doc/specification.rst",

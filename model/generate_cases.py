@@ -34,6 +34,15 @@ def rolling(frame_bands, make):
     return [make(j) for j in range(frame_bands + 1)]
 
 
+def sheared(columns_per_row, shift_x, shift_y):
+    """Keyframes of a two-band frame whose upper band is shifted and whose
+    lower band is sheared about row 48, meeting the shift at row 32."""
+    upper = [[1.0, 0.0, shift_x - 16.0 * columns_per_row], [0.0, 1.0, shift_y], [0.0, 0.0, 1.0]]
+    lower = [[1.0, columns_per_row, shift_x - 48.0 * columns_per_row], [0.0, 1.0, shift_y],
+             [0.0, 0.0, 1.0]]
+    return [upper, lower, lower]
+
+
 class Case:
     def __init__(self, name, lead=4):
         self.name = name
@@ -42,8 +51,8 @@ class Case:
         self.demand_limit = 0
 
     def add(self, stripes, bands, buffer_id, parity, matrices,
-            stride_pad=0, keyframes=None, checked=None):
-        frame = eis_model.Frame(stripes, bands, buffer_id, parity, matrices)
+            stride_pad=0, keyframes=None, checked=None, generation=0):
+        frame = eis_model.Frame(stripes, bands, buffer_id, parity, matrices, generation)
         frame.stride = 512 * stripes + stride_pad
         frame.written = bands + 1 if keyframes is None else keyframes
         frame.checked = frame.samples_per_lane() if checked is None else checked
@@ -140,19 +149,16 @@ def define_cases():
             center=(128.0, 16.0))))
     cases.append(case)
 
-    # Random sample_ready on every lane
-    case = Case("backpressure")
-    case.add(1, 2, 6, 1, rolling(2, lambda j: eis_model.homography(
-        1.75, -2.5 + j, 3.0 + 0.5 * j, 0.9, 3e-5, 1e-5, center=center_small)),
-        stride_pad=64)
-    cases.append(case)
-
-    # RVALID held high and error responses
+    # RVALID held high, error responses, then random sample_ready on every
+    # lane and random ARREADY
     case = Case("axi_corners")
     case.add(1, 1, 3, 0, still(1, eis_model.homography(
         -0.5, 0.5, 1.0, center=(128.0, 16.0))))
     case.add(1, 1, 4, 1, still(1, eis_model.homography(
         4.25, 2.75, -2.0, 1.1, center=(128.0, 16.0))))
+    case.add(1, 2, 6, 0, rolling(2, lambda j: eis_model.homography(
+        1.75, -2.5 + j, 3.0 + 0.5 * j, 0.9, 3e-5, 1e-5, center=center_small)),
+        stride_pad=64)
     cases.append(case)
 
     # Enough small frames of one and two bands to take the keyframe slots
@@ -172,6 +178,19 @@ def define_cases():
     # first is hinted before the walk reaches it, and only the tiles of the
     # first segments may be demand misses
     case.demand_limit = sum(first_segment_tiles(case.frames[0], lane) for lane in range(4))
+    cases.append(case)
+
+    # Frames of two stripes and two bands from two buffers, so that frame
+    # N + 2 takes the buffer and register copy of frame N, and firmware
+    # writes each buffer again as soon as KF_CREDIT frees the last slot of
+    # the frame that it held. The lower band is sheared, so that each chroma
+    # row reaches a new tile at its right end. Its tiles do not fit in a
+    # lane's lines ahead of the walk, and the last 10 to 12 samples of lanes 0
+    # to 2 read a tile that no earlier window of their frame used.
+    case = Case("buffer_reuse")
+    for index in range(5):
+        case.add(2, 2, index & 1, index & 1, sheared(6.0, 0.5 * index, -0.25 * index),
+                 generation=index >> 1)
     cases.append(case)
 
     return cases
@@ -215,7 +234,7 @@ def write_case(case, root, table):
         luma, chroma = buffer_bases(frame.buffer_id)
         record = [
             frame.parity,
-            frame.buffer_id,
+            frame.buffer_id | (frame.generation << 8),
             luma & 0xFFFFFFFF,
             luma >> 32,
             chroma & 0xFFFFFFFF,

@@ -27,6 +27,9 @@ module tb_grassquit_eis;
   localparam int RING_RESET_CYCLES = 2;
   localparam longint LANE_SAMPLES_PER_KCYCLE = 747;
   localparam int DEMAND_PERCENT = 5;
+  localparam int STALL_LEAD = 2500;
+  localparam int STALL_MIN = 2000;
+  localparam int STALL_MAX = 8000;
 
   localparam logic [1:0] KIND_WRITE = 2'd0;
   localparam logic [1:0] KIND_READ = 2'd1;
@@ -195,8 +198,11 @@ module tb_grassquit_eis;
   bit paced = 0;
   int row_cycles = 60;
   int gate_margin_rows = 0;
+  int reuse_margin_slots = 0;
   bit programmed [MAX_FRAMES] = '{default: 0};
   int keyframes_written [MAX_FRAMES] = '{default: 0};
+  int slots_after [MAX_FRAMES] = '{default: 0};
+  bit reuse_on_credit = 0;
   logic [31:0] run_words [8];
   logic [31:0] frame_words [MAX_FRAMES * FRAME_WORDS];
   logic [31:0] keyframe_words [KEYFRAME_WORDS];
@@ -488,6 +494,15 @@ module tb_grassquit_eis;
     return frame_words[frame * FRAME_WORDS + field];
   endfunction
 
+  // Buffer in bits 7:0 of the buffer word, its content generation in bits 15:8
+  function automatic int frame_buffer(input int frame);
+    return int'(frame_field(frame, FIELD_BUFFER) & 32'hFF);
+  endfunction
+
+  function automatic int frame_generation(input int frame);
+    return int'((frame_field(frame, FIELD_BUFFER) >> 8) & 32'hFF);
+  endfunction
+
   function automatic int frame_stripes(input int frame);
     return int'(frame_field(frame, FIELD_GEOMETRY) & 32'h1F);
   endfunction
@@ -740,7 +755,7 @@ module tb_grassquit_eis;
     luma_high = frame_field(frame, FIELD_LUMA_HI);
     chroma_high = frame_field(frame, FIELD_CHROMA_HI);
     base = REG_FRAME + 16'(8 * frame_field(frame, FIELD_PARITY));
-    buffer_id = int'(frame_field(frame, FIELD_BUFFER));
+    buffer_id = frame_buffer(frame);
 
     // Retire the buffer that this register copy served before
     if (copy_buffer[frame_field(frame, FIELD_PARITY)] >= 0) begin
@@ -748,10 +763,17 @@ module tb_grassquit_eis;
     end
     copy_buffer[frame_field(frame, FIELD_PARITY)] = buffer_id;
 
+    // Write the frame's source into the buffer if it holds another frame's
+    if (u_memory.generation[buffer_id] != frame_generation(frame)) begin
+      $display("frame %0d: source written into buffer %0d over frame %0d at cycle %0d", frame, buffer_id,
+               u_memory.buffer_frame[buffer_id], cycle);
+      u_memory.rewrite_buffer(buffer_id, frame_generation(frame), frame);
+    end
+
     // Open the new buffer before its registers can be used
     u_memory.add_buffer(buffer_id, {luma_high[7:0], frame_field(frame, FIELD_LUMA_LO)},
                         {chroma_high[7:0], frame_field(frame, FIELD_CHROMA_LO)}, int'(frame_field(frame, FIELD_STRIDE)),
-                        int'(frame_field(frame, FIELD_ROW_BYTES)), int'(frame_field(frame, FIELD_ROWS)));
+                        int'(frame_field(frame, FIELD_ROW_BYTES)), int'(frame_field(frame, FIELD_ROWS)), frame);
     if (paced) begin
       u_memory.rows_written[buffer_id] = 0;
       u_memory.rows_released[buffer_id] = 0;
@@ -795,7 +817,7 @@ module tb_grassquit_eis;
     count = int'(frame_field(frame, FIELD_KEYFRAMES));
     first = int'(frame_field(frame, FIELD_FIRST_KEYFRAME));
     bands = int'(frame_field(frame, FIELD_GEOMETRY) >> 8);
-    buffer_id = int'(frame_field(frame, FIELD_BUFFER));
+    buffer_id = frame_buffer(frame);
     for (int k = 0; k < count; k++) begin
       // Keyframe k follows source row 32k, the last one the whole frame
       if (paced) begin
@@ -834,17 +856,44 @@ module tb_grassquit_eis;
       end
     end
     u_ring.drain();
+    slots_after[frame] = slot_count;
     $display("frame %0d: %0d keyframes written at cycle %0d", frame, count, cycle);
   endtask
+
+  // Wait until KF_CREDIT shows the last slot of a frame free
+  // Every slot written after the frame's last keyframe may still be held, so the frame is done
+  // once the credit reaches 128 less those slots. A margin lets firmware go early, to see the
+  // memory's check fail.
+  task automatic wait_frame_credit(input int frame);
+    logic [31:0] credit;
+    int held;
+    held = slot_count - slots_after[frame] + reuse_margin_slots;
+    credit = 0;
+    while (credit < 32'(128 - held)) begin
+      u_ring.read(REG_KF_CREDIT, credit);
+    end
+    $display("frame %0d: KF_CREDIT reads %0d at cycle %0d, lanes %0d %0d %0d %0d samples short of its end", frame,
+             credit, cycle, samples_left(frame, 0), samples_left(frame, 1), samples_left(frame, 2),
+             samples_left(frame, 3));
+  endtask
+
+  function automatic int samples_left(input int frame, input int lane);
+    return (lane_index(lane) < frame_end[frame][lane]) ? frame_end[frame][lane] - lane_index(lane) : 0;
+  endfunction
 
   // Program frames first to last as firmware would
   task automatic firmware(input int first, input int last);
     for (int frame = first; frame <= last; frame++) begin
-      // Reuse a register copy only once its previous frame has left every lane
+      // Reuse a register copy only once its previous frame has left every lane, or, where the run
+      // asks for it, as soon as KF_CREDIT frees that frame's last slot
       for (int earlier = frame - 1; earlier >= first; earlier--) begin
         if (frame_field(earlier, FIELD_PARITY) == frame_field(frame, FIELD_PARITY)) begin
-          while (!frame_done(earlier)) begin
-            wait_cycles(50);
+          if (reuse_on_credit) begin
+            wait_frame_credit(earlier);
+          end else begin
+            while (!frame_done(earlier)) begin
+              wait_cycles(50);
+            end
           end
           break;
         end
@@ -1585,7 +1634,7 @@ module tb_grassquit_eis;
     int gate_beats;
     longint first_cycle;
     int first_keyframes;
-    buffer_id = int'(frame_field(frame, FIELD_BUFFER));
+    buffer_id = frame_buffer(frame);
     first_cycle = -1;
     first_keyframes = 0;
     while (!frame_done(frame - 1)) begin
@@ -1638,6 +1687,37 @@ module tb_grassquit_eis;
     run_frames(0, frame_count - 1);
   endtask
 
+  // Stall ARREADY once the first lane nears each frame's end
+  task automatic stall_frames(input int first, input int last);
+    int length;
+    for (int frame = first; frame <= last; frame++) begin
+      while (samples_left(frame, 0) > STALL_LEAD && samples_left(frame, 1) > STALL_LEAD
+             && samples_left(frame, 2) > STALL_LEAD && samples_left(frame, 3) > STALL_LEAD) begin
+        @(posedge clk);
+      end
+      length = int'($urandom_range(STALL_MAX, STALL_MIN));
+      u_memory.stall_until = u_memory.cycle + longint'(length);
+      $display("frame %0d: ARREADY low for %0d cycles from cycle %0d", frame, length, cycle);
+    end
+  endtask
+
+  // Frames that take the buffer and register copy of the frame before last as soon as KF_CREDIT allows
+  task automatic run_buffer_reuse();
+    reuse_on_credit = 1;
+    u_memory.latency_min = 50;
+    u_memory.latency_max = 700;
+    configure();
+    fork
+      stall_frames(0, frame_count - 1);
+    join_none
+    run_frames(0, frame_count - 1);
+    $display("%0d buffers written again, %0d tiles still being read at the time", u_memory.rewrites,
+             u_memory.overwritten_tiles);
+    if (u_memory.rewrites != frame_count - 2) begin
+      fail($sformatf("%0d buffers written again, expected %0d", u_memory.rewrites, frame_count - 2));
+    end
+  endtask
+
   task automatic run_axi_corners();
     configure();
     u_memory.stream_mode = 1;
@@ -1654,8 +1734,14 @@ module tb_grassquit_eis;
     u_memory.latency_min = 200;
     u_memory.latency_max = 400;
     play(1, 1);
-    final_checks();
     $display("%0d beats answered with an error response", u_memory.error_beats);
+
+    // Random sample_ready on every lane and random ARREADY
+    u_memory.error_every = 0;
+    u_memory.arready_percent = 60;
+    sinks_ready(45, 1);
+    play(2, 2);
+    final_checks();
   endtask
 
   // Test selection
@@ -1700,11 +1786,14 @@ module tb_grassquit_eis;
       "main_reset": ring_offset_ns = 7.45;
       "ring_reset": ring_offset_ns = 0.55;
       "both_resets": ring_offset_ns = 8.85;
-      "backpressure": ring_offset_ns = 5.05;
       "axi_corners": ring_offset_ns = 3.75;
       "keyframe_slots": begin
         ring_offset_ns = 9.35;
         watchdog_cycles = 300000;
+      end
+      "buffer_reuse": begin
+        ring_offset_ns = 2.35;
+        watchdog_cycles = 400000;
       end
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
@@ -1716,6 +1805,7 @@ module tb_grassquit_eis;
     end
     void'($value$plusargs("row_cycles=%d", row_cycles));
     void'($value$plusargs("gate_margin_rows=%d", gate_margin_rows));
+    void'($value$plusargs("reuse_margin_slots=%d", reuse_margin_slots));
     $display("run %s: clk %0.3f ns, ring_clk 10 ns from %0.2f ns", test_name, period_ns, ring_offset_ns + 1.0);
     load_case();
 
@@ -1756,17 +1846,12 @@ module tb_grassquit_eis;
       "main_reset": run_main_reset();
       "ring_reset": run_ring_reset();
       "both_resets": run_both_resets();
-      "backpressure": begin
-        sinks_ready(45, 1);
-        u_memory.arready_percent = 60;
-        configure();
-        run_frames(0, frame_count - 1);
-      end
       "axi_corners": run_axi_corners();
       "keyframe_slots": begin
         configure();
         run_frames(0, frame_count - 1);
       end
+      "buffer_reuse": run_buffer_reuse();
       default: ;
     endcase
     finish_run();
