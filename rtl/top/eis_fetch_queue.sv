@@ -34,6 +34,7 @@ module eis_fetch_queue
   logic [POINTER_BITS-1:0]                    write_pointer;
   logic [POINTER_BITS:0]                      count;
   logic [1:0][POINTER_BITS:0]                 frame_count;
+  logic                                       capture_frame;
 
   // Capture the request at the lane link
   always_ff @(posedge clk) begin
@@ -75,18 +76,22 @@ module eis_fetch_queue
     end
   end
 
-  // Count the requests of each frame parity from the link to the fill engine
+  // Count the requests of each frame parity from the capture register to the fill engine
+  // The count starts behind the capture register, which holds the request itself meanwhile,
+  // so no logic follows the lane link's long wire.
+  assign capture_frame = capture[TILE_X_BITS + TILE_Y_BITS + 1];
+
   for (genvar p = 0; p < 2; p++) begin : g_parity
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         frame_count[p] <= '0;
       end else begin
-        frame_count[p] <= frame_count[p] + (POINTER_BITS + 1)'(fetch_valid && fetch_frame == 1'(p))
+        frame_count[p] <= frame_count[p] + (POINTER_BITS + 1)'(capture_valid && capture_frame == 1'(p))
                           - (POINTER_BITS + 1)'(pop && head_frame == 1'(p));
       end
     end
 
-    assign holds[p] = frame_count[p] != '0;
+    assign holds[p] = frame_count[p] != '0 || (capture_valid && capture_frame == 1'(p));
   end
 
   assign head_valid = count != '0;

@@ -21,6 +21,7 @@ module eis_lane_frames
 
   logic                       segment_in;
   logic                       segment_out;
+  logic                       hint_return;
   logic [2:0]                 segments;
   logic [2:0]                 segments_next;
   logic [1:0][2:0]            ends_left;
@@ -30,10 +31,21 @@ module eis_lane_frames
   logic [HINT_COUNT_BITS-1:0] hint_position;
   logic [1:0]                 hinted;
 
+  // Register the lane's outputs before any logic, since their wires are long
+  // Seeing a sample or a credit one cycle late only holds the frame a cycle longer.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      segment_out <= 1'b0;
+      hint_return <= 1'b0;
+    end else begin
+      segment_out <= sample_valid && sample_last;
+      hint_return <= hint_credit;
+    end
+  end
+
   // Count the segment ends between the walker and the lane's sample output
   // A segment holds hundreds of samples and the lane far fewer, so three bits never wrap.
   assign segment_in = coord_valid && coord_last;
-  assign segment_out = sample_valid && sample_last;
   assign segments_next = segments + 3'(segment_in) - 3'(segment_out);
 
   always_ff @(posedge clk) begin
@@ -67,7 +79,7 @@ module eis_lane_frames
 
   // Mirror the lane's hint queue, whose credits return in order
   // A hint of a frame can still allocate a line and send a tile request after the frame's last sample.
-  assign hint_position = hint_credit ? hint_count - 1'b1 : hint_count;
+  assign hint_position = hint_return ? hint_count - 1'b1 : hint_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -81,7 +93,7 @@ module eis_lane_frames
     for (int entry = 0; entry < HINT_CREDITS; entry++) begin
       if (hint_valid && hint_position == HINT_COUNT_BITS'(entry)) begin
         hint_parity[entry] <= hint_frame;
-      end else if (hint_credit && entry < HINT_CREDITS - 1) begin
+      end else if (hint_return && entry < HINT_CREDITS - 1) begin
         hint_parity[entry] <= hint_parity[entry + 1];
       end
     end
