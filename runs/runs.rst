@@ -129,6 +129,12 @@ T51   top    final, GDS      +71.9    0          +12.8    131       0      8,932
 T52   top    placement       +38.0    n/r        n/r      n/a       n/a    n/r        T51 with shared registers held west
                                                                                        after the repair; floorplan check
                                                                                        passes; see T49.rst
+T53   top    final, GDS      +68.0    0          +12.2    2         0      9,083      frame-drain and ring-node mends on
+                                                                                       L14; SLVT 24.7% from counters behind
+                                                                                       the fetch link; see T53.rst
+T54   top    final, GDS      +68.2    0          +12.9    2         0      8,955      counters behind the capture register;
+                                                                                       SLVT 10.5%; all four sign-offs pass;
+                                                                                       see T53.rst
 ====  =====  ==============  =======  =========  =======  ========  =====  =========  ==============================================
 
 Bench and model runs
@@ -147,4 +153,7 @@ B3   lane bench and message model      live-line deadlock and late hints of an e
                                        frame fixed; see B3.rst
 B4   one-band frames in a row          walker reopened the frame before last; fixed by
                                        the keyframe sequence; see B4.rst
+B5   ring bursts under a full ring     queued requests performed after a main reset, and
+     and buffer reuse on KF_CREDIT     a frame's last slot freed before its last reads;
+                                       both mended in the top's RTL; see B5.rst
 ===  ================================  ==================================================

@@ -38,34 +38,34 @@ grassquit_eis,bench_samples_per_kcycle,3581
 grassquit_eis,bench_tiles_fetched,654
 grassquit_eis,bench_window_end_ns,49460
 grassquit_eis,bench_window_start_ns,25452
-grassquit_eis,cell_area_um2,8843.12
+grassquit_eis,cell_area_um2,8954.98
 grassquit_eis,core_area_um2,90105.2
 grassquit_eis,die_area_um2,90998.5
-grassquit_eis,excepted_endpoints,1562
+grassquit_eis,excepted_endpoints,1560
 grassquit_eis,exceptions,12
-grassquit_eis,hold_slack_ns,0.011047
+grassquit_eis,hold_slack_ns,0.012476
 grassquit_eis,max_delays_ns,11
 grassquit_eis,period_ns,1
-grassquit_eis,power_mw,185.533
-grassquit_eis,setup_slack_ns,0.062543
-grassquit_eis,synth_cells,52155
-grassquit_eis,timed_endpoints,50885
-grassquit_eis,wire_length_um,864756
+grassquit_eis,power_mw,185.814
+grassquit_eis,setup_slack_ns,0.081368
+grassquit_eis,synth_cells,52769
+grassquit_eis,timed_endpoints,51445
+grassquit_eis,wire_length_um,855752
 grassquit_eis_eco,bench_demand_misses,5
 grassquit_eis_eco,bench_samples_per_kcycle,3581
 grassquit_eis_eco,bench_tiles_fetched,654
 grassquit_eis_eco,bench_window_end_ns,49460
 grassquit_eis_eco,bench_window_start_ns,25452
-grassquit_eis_eco,cell_area_um2,8843.12
+grassquit_eis_eco,cell_area_um2,8954.98
 grassquit_eis_eco,core_area_um2,90105.2
 grassquit_eis_eco,die_area_um2,90998.5
-grassquit_eis_eco,excepted_endpoints,1562
+grassquit_eis_eco,excepted_endpoints,1560
 grassquit_eis_eco,exceptions,12
-grassquit_eis_eco,hold_slack_ns,0.011853
+grassquit_eis_eco,hold_slack_ns,0.012681
 grassquit_eis_eco,max_delays_ns,11
 grassquit_eis_eco,period_ns,1
-grassquit_eis_eco,power_mw,186.124
-grassquit_eis_eco,setup_slack_ns,0.057023
-grassquit_eis_eco,synth_cells,52155
-grassquit_eis_eco,timed_endpoints,50885
-grassquit_eis_eco,wire_length_um,864756
+grassquit_eis_eco,power_mw,186.395
+grassquit_eis_eco,setup_slack_ns,0.080603
+grassquit_eis_eco,synth_cells,52769
+grassquit_eis_eco,timed_endpoints,51445
+grassquit_eis_eco,wire_length_um,855752
