@@ -56,3 +56,8 @@ floorplan (lane 29 and top 62 items), routed-layout, scan shift (8 and 48
 chains), four-state reset, flat timing (+80.2 ps, +12.9 ps), SLVT, link table
 (3,440 links over 150 um) and crosstalk checks. The kit-update ECO changed no
 cell at either level.
+
+The power breakdown of T54 (``make power-breakdown``) reconciles with the
+sign-off's 185.814 mW. By its groups the top has 479 clock tree cells, 5,092
+repair buffers and inverters, 3,530 hold cells and 4,244 corridor repeaters
+(T48: 463, 5,048, 3,143 and 4,315).
