@@ -205,9 +205,8 @@ frame parity p.
   the walker still sends its coordinates, while the lane still holds any of
   them in its input buffer, and while the top's sample port for lane L holds
   a sample. It can fall while the last samples of the band are still inside
-  the lane, between its input buffer and its sample output (three were seen
-  in the bench's ``paced_frames`` run). The evaluator bit is high while a
-  vertex row is being evaluated.
+  the lane, between its input buffer and its sample output. The evaluator bit
+  is high while a vertex row is being evaluated.
 * DEMAND_COUNT and FETCH_COUNT count the tile requests that the fill engine
   takes from all four lanes.
 * A read returns the value that the register holds in the cycle in which the
