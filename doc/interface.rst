@@ -391,11 +391,10 @@ can still be dead, under a roll above about 14 degrees or when its segment's
 hints come late, and it is then fetched again. A hint that finds no such
 victim waits, and its credit is held until it is served.
 
-The top stops hinting a segment when the next segment begins. A hint of a
-frame's last segment that waited for a credit can therefore follow the
-frame's last coordinate (no bench run has shown one), and a lane that
-receives it after its frame-end invalidation allocates the tile as a valid
-line of that parity.
+The top stops hinting a segment when the next segment begins or when the
+frame's last coordinate is sent, and it sends no hint of that segment in that
+cycle. A hint of a frame's last segment that still waits for a credit then is
+never sent. A hint never names a frame whose last coordinate has been sent.
 
 Tile requests and fills
 ~~~~~~~~~~~~~~~~~~~~~~~

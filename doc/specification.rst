@@ -327,9 +327,10 @@ flag.
   once its bank read has issued, every line of that frame parity is
   invalidated. A pending line is marked stale instead and becomes invalid when
   its fill ends. Every hint of that parity still waiting in the lane is retired
-  unserved, with its credit, and a hint of that parity allocating in the same
-  cycle gives up, because its tile would outlive the invalidation. A tile of
-  frame N thus never hits for frame N+2.
+  unserved, with its credit, and a hint of that parity whose tag match or
+  allocation falls in that cycle gives up, because its tile would outlive the
+  invalidation. The top sends no hint of a frame after the frame's last
+  coordinate. A tile of frame N thus never hits for frame N+2.
 
 Miss queue
 ~~~~~~~~~~
@@ -386,8 +387,9 @@ in the other plane (at the change from luma to chroma and from one band's
 chroma to the next band's luma), the current walk's rows say nothing about
 its rows, so all of its rows are hinted at once. A segment whose walk begins
 before all of its hints were sent, such as a band's first segment, gets the
-rest at once, stamped for that segment. A hint for a segment of band j+1 is
-sent only when band j+1 may start.
+rest at once, stamped for that segment, until the next segment begins or the
+frame's last coordinate is sent. A hint for a segment of band j+1 is sent only
+when band j+1 may start.
 
 Hinting one tile row at a time keeps the cache within 32 lines. At identity a
 luma segment's windows touch 6 x 4 = 24 tiles and the next segment brings 16

@@ -746,6 +746,78 @@ module tb_eis_lane;
     c.frame_end = 1'b1;
     send_coord(c);
     drain(20000);
+
+    // Sweep the fetch credits' return over the frame-end invalidation
+    take_delay_max = 0;
+    for (int delay = 0; delay < FRAME_END_SWEEP; delay++) begin
+      frame_end_case(5 + 3 * delay, delay);
+    end
+    take_delay_max = 3;
+  endtask
+
+  // Hints that wait for a fetch credit as their frame ends
+  // Frame N reads tile (1, 1), and prefetches hold every fetch credit while HINT_CREDITS more
+  // hints of frame N wait in the lane. The credits come back one per edge, from delay edges
+  // after the waiting starts, and frame N's last coordinate is sent FRAME_END_EDGE edges after
+  // it. Over the sweep a waiting hint takes the tag match in every cycle around the frame-end
+  // invalidation. Frame N+2 then reads the waiting hints' tiles, which must not hit.
+  localparam int FRAME_END_SWEEP = 16;
+  localparam int FRAME_END_EDGE = 12;
+
+  task automatic frame_end_case(input int frame, input int delay);
+    coord_t c;
+    longint start;
+    $display("frames: frame %0d, fetch credits back from edge %0d, last coordinate at edge %0d",
+             frame, delay, FRAME_END_EDGE);
+
+    // Fetch the frame's tile
+    c = make_coord(frame, 1'b0, 1'b0, 16 * 1 + 4, 16 * 1 + 4);
+    send_coord(c);
+    while (expected.size() != 0) @(negedge clk);
+
+    // Hold every fetch credit
+    take_hold = 1'b1;
+    for (int i = 0; i < FETCH_CREDITS; i++) send_hint(frame, 1'b0, 4 + i, 5, frame % 4);
+    start = edge_count;
+    while (requests.size() != FETCH_CREDITS && edge_count - start < 500) @(negedge clk);
+    if (requests.size() != FETCH_CREDITS) fail("prefetches did not take every fetch credit");
+
+    // Queue hints that wait for a credit
+    for (int i = 0; i < HINT_CREDITS; i++) send_hint(frame, 1'b0, 10 + i, 7, frame % 4);
+    while (hints.size() != 0) @(negedge clk);
+    repeat (4) @(negedge clk);
+
+    // Return the credits and end the frame
+    c = make_coord(frame, 1'b0, 1'b0, 16 * 1 + 6, 16 * 1 + 6);
+    c.last = 1'b1;
+    c.frame_end = 1'b1;
+    fork
+      begin
+        repeat (delay) @(negedge clk);
+        take_hold = 1'b0;
+      end
+      begin
+        repeat (FRAME_END_EDGE) @(negedge clk);
+        send_coord(c);
+      end
+    join
+    drain(5000);
+
+    // End a frame of the other parity
+    c = make_coord(frame + 1, 1'b0, 1'b0, 16 * 2 + 4, 16 * 1 + 4);
+    c.last = 1'b1;
+    c.frame_end = 1'b1;
+    send_coord(c);
+    drain(5000);
+
+    // Read the hinted tiles in frame N+2
+    for (int i = 0; i < HINT_CREDITS; i++) begin
+      c = make_coord(frame + 2, 1'b0, 1'b0, 16 * (10 + i) + 4, 16 * 7 + 4);
+      c.last = (i == HINT_CREDITS - 1);
+      c.frame_end = c.last;
+      send_coord(c);
+    end
+    drain(5000);
   endtask
 
   // A prefetch of frame N is still pending when frame N+2 reads its tile

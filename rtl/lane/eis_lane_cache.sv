@@ -201,9 +201,11 @@ module eis_lane_cache
 
   // Register the allocation request
   // A miss allocates in the next cycle, which owns the tag port. The victim choice then works
-  // from registers only, and no line can be matched while it is taken.
+  // from registers only, and no line can be matched while it is taken. A hint looked up in the
+  // cycle that invalidates its frame parity is marked, so that it allocates nothing after it.
   logic                        request_clk;
   logic                        request_hint;
+  logic                        request_dropped;
   logic                        request_frame;
   logic                        request_plane;
   logic [SEG_BITS-1:0]         request_seg;
@@ -221,6 +223,7 @@ module eis_lane_cache
 
   always_ff @(posedge request_clk) begin
     request_hint <= hint_select;
+    request_dropped <= hint_select & invalidate & (invalidate_frame == hint_head_frame);
     request_frame <= hint_select ? hint_head_frame : head_frame;
     request_plane <= hint_select ? hint_head_plane : head_plane;
     request_seg <= hint_select ? hint_head_seg : head_seg;
@@ -315,7 +318,8 @@ module eis_lane_cache
                   | (|victim_free | |victim_dead ? '0 : lowest_protected)
                   | (|victim_free | |victim_dead | |allowed_protected ? '0 : lowest_live);
   assign found = allocating & (|victim_free | |victim_dead | |allowed_protected | |allowed_live)
-                 & ~(request_hint & invalidate & (invalidate_frame == request_frame));
+                 & ~(request_hint & invalidate & (invalidate_frame == request_frame))
+                 & ~request_dropped;
   assign allocate = found ? victim : '0;
 
   always_comb begin

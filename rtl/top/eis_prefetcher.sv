@@ -24,7 +24,9 @@ module eis_prefetcher
   input  logic                    walk_last_row,
   input  logic                    coord_valid,
   input  logic [TILE_Y_BITS-1:0]  coord_tile_y,
+  input  logic                    coord_frame,
   input  logic                    coord_last,
+  input  logic                    coord_frame_end,
   output logic                    hint_valid,
   output logic [TILE_X_BITS-1:0]  hint_tile_x,
   output logic [TILE_Y_BITS-1:0]  hint_tile_y,
@@ -85,6 +87,8 @@ module eis_prefetcher
   logic        credit_return;
   logic        row_open;
   logic        send;
+  logic        frame_ended;
+  logic        segment_over;
 
   assign vertex_x = signed'(vertex_column);
   assign vertex_y = signed'(vertex_half_row);
@@ -143,6 +147,13 @@ module eis_prefetcher
   // only then, and one that begins before its last row is hinted would meet those rows as demand
   // misses, one at a time behind a full queue. The prefetcher hints the rest of such a segment
   // at once, stamped as the current one, and then goes on to the next segment.
+  // A begun segment also ends at its frame's last coordinate, in whose cycle nothing is sent,
+  // because the lane invalidates that frame's tiles after it and a later hint would outlive that.
+  // The walker begins the next frame's first segment before that coordinate leaves its pipeline,
+  // so the coordinate ends a segment of its own frame parity only.
+  assign frame_ended = coord_valid && coord_frame_end && (coord_frame == target_frame);
+  assign segment_over = begun && (segment_begin || frame_ended);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -168,24 +179,24 @@ module eis_prefetcher
           if (vertex_accept) begin
             issue_count <= issue_count + 3'd1;
           end
-          if (segment_begin && begun) begin
+          if (segment_over) begin
             stale <= 1'b1;
           end
           if (vertex_valid) begin
             receive_count <= receive_count + 3'd1;
             if (receive_count == 3'd5) begin
-              state <= stale || (segment_begin && begun) ? IDLE : WIDEN;
+              state <= stale || segment_over ? IDLE : WIDEN;
             end
           end
         end
         WIDEN: begin
-          state <= segment_begin && begun ? IDLE : CLAMP;
+          state <= segment_over ? IDLE : CLAMP;
         end
         CLAMP: begin
-          state <= segment_begin && begun ? IDLE : HINT;
+          state <= segment_over ? IDLE : HINT;
         end
         HINT: begin
-          if (segment_begin && begun) begin
+          if (segment_over) begin
             state <= IDLE;
           end else if (send && tile_x == final_tile_x && tile_y == final_tile_y) begin
             state <= begun ? IDLE : DONE;
@@ -262,7 +273,7 @@ module eis_prefetcher
   // progress, and at a band's end they would wait for the last row and miss the next segment.
   assign row_open = (!walk_first && walk_tile_row >= tile_y) || walk_last_row
                     || (target_plane != walk_plane) || begun;
-  assign send = state == HINT && !segment_begin && row_open && credits != 3'd0;
+  assign send = state == HINT && !segment_begin && !segment_over && row_open && credits != 3'd0;
 
   always_ff @(posedge clk) begin
     if (state == CLAMP) begin
