@@ -191,6 +191,21 @@ def define_cases():
     for index in range(5):
         case.add(2, 2, index & 1, index & 1, sheared(6.0, 0.5 * index, -0.25 * index),
                  generation=index >> 1)
+
+    # Then a frame that spreads each output row over most of the source's
+    # width, so that lane 2's last segment reads about 48 chroma tiles, more
+    # than its lines, and the hints for the rest wait for credit until the
+    # frame's last coordinate. A small frame of the other parity follows after
+    # a blanking, and then a frame of the wide frame's parity from its buffer
+    # with new content reads a few tiles that the wide frame's last segment
+    # also read, so a line allocated by a hint after the wide frame's end
+    # would hit with the old content.
+    case.add(2, 2, 1, 1, still(2, [[6.29, 0.0, -1936.1], [0.0, 1.0, 0.0], [0.0, 0.0, 1.0]]),
+             generation=2)
+    case.add(1, 1, 0, 0, still(1, [[0.05, 0.0, 20.0], [0.0, 0.05, 4.0], [0.0, 0.0, 1.0]]),
+             generation=3)
+    case.add(2, 2, 1, 1, still(2, [[0.05, 0.0, 444.0], [0.0, 0.05, 55.0], [0.0, 0.0, 1.0]]),
+             generation=3)
     cases.append(case)
 
     return cases

@@ -11,7 +11,7 @@ module eis_sample_sink (
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int CAPACITY = 65536;
+  localparam int CAPACITY = 131072;
   localparam int MAX_FRAMES = 40;
 
   // Settings

@@ -30,6 +30,8 @@ module tb_grassquit_eis;
   localparam int STALL_LEAD = 2500;
   localparam int STALL_MIN = 2000;
   localparam int STALL_MAX = 8000;
+  localparam int REUSE_STALLED_FRAMES = 5;
+  localparam int REUSE_BLANK_CYCLES = 2000;
 
   localparam logic [1:0] KIND_WRITE = 2'd0;
   localparam logic [1:0] KIND_READ = 2'd1;
@@ -202,6 +204,7 @@ module tb_grassquit_eis;
   bit programmed [MAX_FRAMES] = '{default: 0};
   int keyframes_written [MAX_FRAMES] = '{default: 0};
   int slots_after [MAX_FRAMES] = '{default: 0};
+  int blank_cycles [MAX_FRAMES] = '{default: 0};
   bit reuse_on_credit = 0;
   logic [31:0] run_words [8];
   logic [31:0] frame_words [MAX_FRAMES * FRAME_WORDS];
@@ -899,6 +902,16 @@ module tb_grassquit_eis;
         end
       end
       program_frame(frame);
+
+      // Leave a blanking after the frame before, where the run asks for one
+      if (blank_cycles[frame] > 0) begin
+        while (!frame_done(frame - 1)) begin
+          @(posedge clk);
+        end
+        wait_cycles(blank_cycles[frame]);
+        $display("frame %0d: keyframes written %0d cycles after the last sample of frame %0d", frame,
+                 blank_cycles[frame], frame - 1);
+      end
       write_keyframes(frame);
     end
   endtask
@@ -1702,13 +1715,30 @@ module tb_grassquit_eis;
   endtask
 
   // Frames that take the buffer and register copy of the frame before last as soon as KF_CREDIT allows
+  // The first five frames read with 50 to 700 cycles of latency and ARREADY stalls near their ends.
+  // The three after them read with 10 to 120 cycles and no stall, and the keyframes of the second
+  // of them follow the first one's last sample after a blanking.
   task automatic run_buffer_reuse();
     reuse_on_credit = 1;
     u_memory.latency_min = 50;
     u_memory.latency_max = 700;
+    if (frame_count > REUSE_STALLED_FRAMES + 1) begin
+      blank_cycles[REUSE_STALLED_FRAMES + 1] = REUSE_BLANK_CYCLES;
+    end
     configure();
     fork
-      stall_frames(0, frame_count - 1);
+      stall_frames(0, REUSE_STALLED_FRAMES - 1);
+      begin
+        // Speed the reads up once the last stall is over and a lane has left the stalled frames
+        while (u_memory.cycle < u_memory.stall_until || (samples_left(REUSE_STALLED_FRAMES - 1, 0) > 0
+               && samples_left(REUSE_STALLED_FRAMES - 1, 1) > 0 && samples_left(REUSE_STALLED_FRAMES - 1, 2) > 0
+               && samples_left(REUSE_STALLED_FRAMES - 1, 3) > 0)) begin
+          @(posedge clk);
+        end
+        u_memory.latency_min = 10;
+        u_memory.latency_max = 120;
+        $display("reads take 10 to 120 cycles from cycle %0d", cycle);
+      end
     join_none
     run_frames(0, frame_count - 1);
     $display("%0d buffers written again, %0d tiles still being read at the time", u_memory.rewrites,
