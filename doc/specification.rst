@@ -1033,7 +1033,7 @@ a lane, the relay or a walker link, and the      region, in the corridor
 band completion and status captures
 other registers of the shared units (fill        where a first placement puts them, with
 engine, fetch queues, vertex arbiter, control)   these units fenced into the own region
-fill relay                                       mid-strip, x 362 to 402 um, just east of
+fill relay                                       mid-strip, x 376 to 396 um, just east of
                                                  lane 1's fill pins
 walker link of lane k                            the first 30 um of lane k's corridor
                                                  section
@@ -1045,11 +1045,16 @@ reset pipeline of lane k                         its three stages at thirds of t
 ===============================================  ==========================================
 
 The fence of the first placement is removed before the real one, so that
-buffers and the corridor's logic are never pushed out of the own region. The
-relay stands east of lane 1's fill pins (x 317 to 360 um), because over those
-pins the direct bus and the relay's outputs would both run in the corridor.
-Its centre lies 33 um east of the middle of the die and about halfway along
-the 490 um from the fill engine's bus registers to lane 3's fill pins.
+buffers and the corridor's logic are never pushed out of the own region.
+After the placement repair, a shared register that lies east of the own
+region is moved back into it, and a cell of a lane's walker or prefetcher
+that lies more than 4 um west of its lane is moved to the lane's west edge.
+The relay stands east of lane 1's fill pins (x 339 to 374 um in lane L15),
+because over those pins the direct bus and the relay's outputs would both run
+in the corridor. Its band is 20 um wide, so that its centre stays within
+40 um of mid-strip. In T57 the centre lies 36 um east of the middle of the
+die, a little west of halfway along the 530 um from the fill engine's bus
+registers to lane 3's fill pins.
 
 The floorplan check holds the placed top to these places and extents: the
 relay's registers centred within 40 um of mid-strip, each lane's walker,

@@ -168,14 +168,16 @@ puts "Anchor: [llength [dict get $groups region_edge]] shared link registers at 
 
 # Fill relay at mid-strip, just east of lane 1's fill pins
 # Over those pins the direct bus and the relay's outputs would share the corridor, 532 wires.
+# The band is 20 um wide, so that the relay's centre stays within 40 um of mid-strip although
+# lane 1's fill pins end 25 um east of it.
 set relay_west 0.0
 foreach pin [[[$block findInst [lindex $lanes 1 0]] getMaster] getMTerms] {
   if {[string match "fill_*" [$pin getName]]} {
     set relay_west [expr {max($relay_west, ([[$pin getBBox] xMax] / double($dbu)) + [lindex $lanes 1 1] + 2.0)}]
   }
 }
-place_group [dict get $groups relay] $relay_west [expr {$relay_west + 40.0}] $corridor_bottom $corridor_top
-puts "Anchor: [llength [dict get $groups relay]] fill relay registers at x [format %.1f $relay_west] to [format %.1f [expr {$relay_west + 40.0}]]"
+place_group [dict get $groups relay] $relay_west [expr {$relay_west + 20.0}] $corridor_bottom $corridor_top
+puts "Anchor: [llength [dict get $groups relay]] fill relay registers at x [format %.1f $relay_west] to [format %.1f [expr {$relay_west + 20.0}]]"
 
 # Sample port registers at the east end, beside the output pins
 # Their outputs have only what the 400 ps output budget leaves; the lane's link to them has a cycle.
