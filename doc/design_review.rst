@@ -9,8 +9,9 @@ L5 come from a review of the walker links of release 1.1 (the specification's
 section Walker links), given only the requirements and the changed
 specification, which worked the cases below cycle by cycle through the RTL
 and in the top bench with added checks, and found no fault. Rows M1 to M8 are
-the mutants that survived the sign-off's mutant check of release 1.1, each
-with the bench check that now catches it or the reason why no check can. Rows
+the mutants that survived the sign-off's mutant check of release 1.1, and
+M9 one that first survived in the lane's check of run L15, each with the
+bench check that now catches it or the reason why no check can. Rows
 G1 to G3 come from a review of the clock gates that synthesis infers at the
 top (the specification's sections Clocks, resets and modes and Clock
 structure), given only the requirements, the changed specification and the
@@ -376,6 +377,22 @@ protocol models that ``make model`` checks.
        fault; the copy is not kept in the repository.
      - every lane run passes on the mutant
      - passes
+   * - M9
+     - Lane mutant 99 (L15's draw): bit 3 of the hint wait count is held at
+       0 at one input of the multiplexer of the branch
+       ``else if (!hint_overdue)``, taken here to be the input that keeps the
+       count while the hint is overdue.
+     - minor
+     - No check can catch it. The count is read only while the hint is not
+       overdue, to step it and to set ``hint_overdue``, and an overdue hint
+       keeps its count until the hint takes the tag match, leaves or yields
+       to an allocation, which all clear it. The mutant's count is then 7
+       instead of 15 for as long as nothing reads it. A copy of the RTL with
+       bit 3 forced to 0 where the count steps was caught by the ``victims``
+       run (its hint waited 81 edges), which supports that reading of the
+       mutant. This is an argument, not a proof.
+     - every lane run passes on the mutant
+     - partly
    * - G1
      - A gate's tap stands at its trunk node and drives the wire to the gate
        with no buffer on it. A gate far from its node, such as one beside the

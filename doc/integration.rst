@@ -19,11 +19,12 @@ built from them. Release 1.2 (lane L12, top T30, RTL frozen at commit
 L10, top T19, RTL of commit 3541e22) are superseded. The runs are recorded in
 ``runs/``.
 
-The head mends two data faults of release 1.3's top RTL (the project's
-README). Its top, run T54, is laid out on the same lane L14 with the same
-floorplan, pins, grid and flow, so the notes below hold for it, and the
-figures named T48 are release 1.3's. T54's own sign-off figures are in the
-README and ``runs/T53.rst``.
+The head mends three data faults of release 1.3's RTL (the project's
+README). Its lane L15 and top T57 are laid out with the same floorplan, pin
+rules, grid and flow, except that the top's fill relay stands in a 20 um band
+and stray walker cells are moved back under their lane, so the notes below
+hold for them, and the figures named L14 and T48 are release 1.3's. The
+head's own sign-off figures are in the README and ``runs/B6.rst``.
 
 What you receive
 ----------------

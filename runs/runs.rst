@@ -135,6 +135,15 @@ T53   top    final, GDS      +68.0    0          +12.2    2         0      9,083
 T54   top    final, GDS      +68.2    0          +12.9    2         0      8,955      counters behind the capture register;
                                                                                        SLVT 10.5%; all four sign-offs pass;
                                                                                        see T53.rst
+L15   lane   final, views    +66.3    0          +12.3    1         0      4,645      frame-end hint mend; lane 1's fill pins
+                                                                                       14 um further east; see B6.rst
+T55   top    final, GDS      +12.9    0          +12.5    1         0      9,000      frame-end hint mend on L15; sign-off
+                                                                                       passes; relay centred 46 um from
+                                                                                       mid-strip; see B6.rst
+T56   top    final, GDS      +45.2    0          +13.2    n/r       0      n/r        relay band 20 um; one walker inverter
+                                                                                       stretches lane 1's group to 140.5 um
+T57   top    final, GDS      +80.2    0          +12.7    2         0      8,934      stray walker cells moved under their
+                                                                                       lane; floorplan check passes; see B6.rst
 ====  =====  ==============  =======  =========  =======  ========  =====  =========  ==============================================
 
 Bench and model runs
@@ -156,4 +165,7 @@ B4   one-band frames in a row          walker reopened the frame before last; fi
 B5   ring bursts under a full ring     queued requests performed after a main reset, and
      and buffer reuse on KF_CREDIT     a frame's last slot freed before its last reads;
                                        both mended in the top's RTL; see B5.rst
+B6   hints waiting at a frame's end,   hints of a frame allocated lines after its last
+     top and lane benches              coordinate, from the prefetcher and from the
+                                       lane's tag match; mended in both; see B6.rst
 ===  ================================  ==================================================
