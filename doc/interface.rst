@@ -392,9 +392,10 @@ hints come late, and it is then fetched again. A hint that finds no such
 victim waits, and its credit is held until it is served.
 
 The top stops hinting a segment when the next segment begins or when the
-frame's last coordinate is sent, and it sends no hint of that segment in that
-cycle. A hint of a frame's last segment that still waits for a credit then is
-never sent. A hint never names a frame whose last coordinate has been sent.
+frame's last coordinate is sent. A hint decided before then can still be on
+the port in the cycle of that coordinate, never later, and a hint of a frame's
+last segment that still waits for a credit is never sent. A hint never names a
+frame whose last coordinate was sent in an earlier cycle.
 
 Tile requests and fills
 ~~~~~~~~~~~~~~~~~~~~~~~
